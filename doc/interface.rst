@@ -881,7 +881,27 @@ The palette record and the frame's blocks
 
 The record of a frame is issued after all writes of the frame before and before the first write
 of the frame's first block, on the same ID. It holds the palette that codes the frame, and the
-palette is not replaced until the record has been taken. A reader matches a block to a record by
-the generation bit in its metadata word. If the palette base stays the same across frames, the
-record of a frame overwrites the previous one, and a reader still fetching the previous frame sees
-the new record.
+palette is not replaced until the record has been taken. A reader can tell the blocks of two
+consecutive frames apart by the generation bit in their metadata words. If the palette base stays
+the same across frames, the record of a frame overwrites the previous one, and a reader still
+fetching the previous frame sees the new record.
+
+A partial redraw at kept bases
+------------------------------
+
+Memory holds one palette record at each palette base, and that record belongs to the frame that
+wrote it last. A surface can be read only when every palette-coded block of it was written by
+that same frame. A frame that keeps the palette base of an earlier frame must therefore rewrite
+every block of the surface before the surface is read. The block index sideband lets a frame send
+any set of blocks, and the core does not check this rule. The render back-end must expand a
+partial redraw to the full surface, or write it as a surface of its own, with new data, metadata
+and palette bases. A new palette base alone is not enough, because the surface then holds
+palette-coded blocks of two frames and no single record decodes both.
+
+For example, frame 1 writes blocks 0 to 999 with palette P1. Frame 2 keeps the bases and redraws
+only blocks 0 to 99, and before block 0 it writes its record P2 at the palette base, over P1.
+Block 500 still holds the indices and metadata word of frame 1, but a reader now decodes it with
+P2 and gets the wrong colours. Delta and raw blocks do not use the record and read back correctly.
+
+The generation bit does not detect such a stale block. It repeats every two frames, so a block
+left from frame 1 carries the same bit as the blocks of frame 3.

@@ -384,6 +384,11 @@ first block, and the palette is not replaced before the record has been taken, a
 the collector. A reader does not need the valid bits of the record, since a palette-coded block
 only refers to valid entries. Note that a valid entry can hold the value 0 (transparent black).
 
+Memory holds one record at each palette base, and it belongs to the frame that wrote it last. A
+frame that keeps the palette base of an earlier frame must therefore rewrite every block of the
+surface before the surface is read, as the interface specification sets out under "A partial
+redraw at kept bases".
+
 Bases
 -----
 

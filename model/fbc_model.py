@@ -513,6 +513,19 @@ def decode_delta_payload(payload, widths):
     return image_to_beats(image)
 
 
+def decode_block(metadata, payload, palette_words, entries):
+    coding = metadata & 3
+    if coding == CODING_RAW and len(payload) == RAW_BEATS:
+        return list(payload)
+    if coding == CODING_PALETTE:
+        classes = [metadata >> (8 + 2 * s) & 3 for s in range(SUBBLOCKS)]
+        return decode_palette_payload(payload, classes, palette_words, entries)
+    if coding == CODING_DELTA:
+        widths = [metadata >> (8 + 4 * c) & 0xF for c in range(4)]
+        return decode_delta_payload(payload, widths)
+    return None
+
+
 def round_trip_errors(stimulus, frame_bases, writes, entries=32):
     """Decode every block from the writes alone and compare it with the stimulus."""
     errors = []
@@ -575,15 +588,8 @@ def round_trip_errors(stimulus, frame_bases, writes, entries=32):
             payload = [read_memory(memory, data_address + 16 * b, 16)
                        for b in range(beat_count)]
 
-            if coding == CODING_RAW and beat_count == RAW_BEATS:
-                decoded = payload
-            elif coding == CODING_PALETTE:
-                classes = [metadata >> (8 + 2 * s) & 3 for s in range(SUBBLOCKS)]
-                decoded = decode_palette_payload(payload, classes, palette_words, entries)
-            elif coding == CODING_DELTA:
-                widths = [metadata >> (8 + 4 * c) & 0xF for c in range(4)]
-                decoded = decode_delta_payload(payload, widths)
-            else:
+            decoded = decode_block(metadata, payload, palette_words, entries)
+            if decoded is None:
                 errors.append(f"{where}: coding {coding} with {beat_count} beats")
                 continue
             if decoded != beats:
@@ -597,6 +603,70 @@ def round_trip_errors(stimulus, frame_bases, writes, entries=32):
     if pending:
         errors.append(f"{len(pending)} writes left after the last block")
     return errors
+
+
+# Surface read-back
+
+@dataclass
+class SurfaceBlock:
+    index: int
+    coding: int
+    generation: int
+    frame: int
+    pixels: list
+    stale: bool
+
+
+@dataclass
+class Surface:
+    record_frame: int
+    palette_words: list
+    blocks: list
+
+    def stale_blocks(self):
+        return [block.index for block in self.blocks if block.stale]
+
+
+def writing_frame(frames, address, size):
+    owners = {frames[(address + byte) & ADDRESS_MASK] for byte in range(size)}
+    return owners.pop() if len(owners) == 1 else None
+
+
+def decode_surface(writes, bases, block_count, entries=32):
+    """Decode blocks 0 to block_count - 1 of one surface from the memory that the writes leave.
+
+    A palette-coded block is stale when the frame that last wrote its metadata word is not the
+    frame that last wrote the palette record at the surface's palette base, because it then
+    decodes with a palette that did not code it.
+    """
+    memory = {}
+    frames = {}
+    for write in writes:
+        written = {}
+        apply_write(written, write)
+        memory.update(written)
+        frames.update(dict.fromkeys(written, write.frame))
+
+    bases = bases.aligned()
+    palette_words = [read_memory(memory, bases.palette_base + 4 * j, 4) for j in range(entries)]
+    record_frame = writing_frame(frames, bases.palette_base, 4 * entries)
+
+    blocks = []
+    for index in range(block_count):
+        meta_address = (bases.meta_base + 8 * index) & ADDRESS_MASK
+        data_address = (bases.data_base + 256 * index) & ADDRESS_MASK
+        metadata = read_memory(memory, meta_address, 8)
+        coding = metadata & 3
+        beat_count = metadata >> 2 & 0x1F
+        payload = [read_memory(memory, data_address + 16 * b, 16) for b in range(beat_count)]
+        pixels = decode_block(metadata, payload, palette_words, entries)
+        if pixels is None:
+            raise ValueError(f"block {index}: coding {coding} with {beat_count} beats")
+
+        frame = writing_frame(frames, meta_address, 8)
+        stale = coding == CODING_PALETTE and (frame is None or frame != record_frame)
+        blocks.append(SurfaceBlock(index, coding, metadata >> 7 & 1, frame, pixels, stale))
+    return Surface(record_frame, palette_words, blocks)
 
 
 # Vector files

@@ -311,3 +311,103 @@ def test_model_rejects_sizes_outside_range():
         fbc.Model(15)
     with pytest.raises(ValueError):
         fbc.Model(49)
+
+
+# Surface read-back after a redraw
+
+BACKGROUND = 0x11223344
+FOREGROUND = 0xEEDDCCBB
+SURFACE_BLOCKS = 12
+REDRAWN = 4
+NEW_BASES = fbc.Bases(palette_base=0x5000, meta_base=0x6000, data_base=0x70000)
+
+
+def frame_stimulus(images):
+    last = len(images) - 1
+    stimulus = []
+    for index, image in enumerate(images):
+        stimulus += stimulus_block(index, image, index == last)
+    return stimulus
+
+
+def left_columns(left, right):
+    return [[left if x < 2 else right for x in range(8)] for _ in range(8)]
+
+
+def redraw(redrawn, later_bases=BASES, extra_frames=0):
+    # The first frame after reset codes no palette, so a short frame fills it first. That frame
+    # samples mostly background and the surface frame mostly foreground, which swaps the first
+    # two palette entries for the redraw.
+    warm_up = [solid(BACKGROUND)] * 3 + [solid(FOREGROUND)]
+    surface = [left_columns(BACKGROUND, FOREGROUND)] * SURFACE_BLOCKS
+    update = [solid(FOREGROUND)] * redrawn
+    stimulus = frame_stimulus(warm_up) + frame_stimulus(surface)
+    stimulus += frame_stimulus(update) * (1 + extra_frames)
+    frame_bases = [BASES, BASES] + [later_bases] * (1 + extra_frames)
+    result = fbc.run(stimulus, frame_bases)
+
+    assert result.palettes[1][:3] == [(True, BACKGROUND), (True, FOREGROUND), (False, 0)]
+    assert result.palettes[2][:3] == [(True, FOREGROUND), (True, BACKGROUND), (False, 0)]
+    surface_blocks = [b for b in result.blocks if b.frame == 1]
+    assert [(b.coding, b.beats) for b in surface_blocks] == [(fbc.CODING_PALETTE, 1)] * 12
+    return result, fbc.image_to_beats(surface[0]), fbc.image_to_beats(update[0])
+
+
+def test_full_redraw_at_kept_bases_decodes_the_last_frame():
+    result, _, update = redraw(SURFACE_BLOCKS)
+    surface = fbc.decode_surface(result.writes, BASES, SURFACE_BLOCKS)
+    assert surface.record_frame == 2
+    assert [block.frame for block in surface.blocks] == [2] * SURFACE_BLOCKS
+    assert [block.pixels for block in surface.blocks] == [update] * SURFACE_BLOCKS
+    assert surface.stale_blocks() == []
+
+
+def test_partial_redraw_at_kept_bases_leaves_stale_blocks():
+    result, drawn, update = redraw(REDRAWN)
+    surface = fbc.decode_surface(result.writes, BASES, SURFACE_BLOCKS)
+    assert surface.record_frame == 2
+    assert [block.frame for block in surface.blocks] == [2] * REDRAWN + [1] * 8
+
+    # The redrawn blocks are right, and every untouched one decodes with the colours swapped.
+    swapped = fbc.image_to_beats(left_columns(FOREGROUND, BACKGROUND))
+    assert [block.pixels for block in surface.blocks[:REDRAWN]] == [update] * REDRAWN
+    assert [block.pixels for block in surface.blocks[REDRAWN:]] == [swapped] * 8
+    assert swapped != drawn
+    assert surface.stale_blocks() == list(range(REDRAWN, SURFACE_BLOCKS))
+
+
+def test_generation_bit_misses_a_block_two_frames_old():
+    result, drawn, _ = redraw(REDRAWN, extra_frames=1)
+    surface = fbc.decode_surface(result.writes, BASES, SURFACE_BLOCKS)
+    assert surface.record_frame == 3
+    last_generation = result.blocks[-1].generation
+    stale = surface.blocks[REDRAWN:]
+    assert [block.generation for block in stale] == [last_generation] * 8
+    assert all(block.pixels != drawn for block in stale)
+    assert surface.stale_blocks() == list(range(REDRAWN, SURFACE_BLOCKS))
+
+
+def test_partial_redraw_at_new_bases_leaves_both_surfaces_whole():
+    result, drawn, update = redraw(REDRAWN, NEW_BASES)
+
+    earlier = fbc.decode_surface(result.writes, BASES, SURFACE_BLOCKS)
+    assert earlier.record_frame == 1
+    assert [block.pixels for block in earlier.blocks] == [drawn] * SURFACE_BLOCKS
+    assert earlier.stale_blocks() == []
+
+    later = fbc.decode_surface(result.writes, NEW_BASES, REDRAWN)
+    assert later.record_frame == 2
+    assert [block.pixels for block in later.blocks] == [update] * REDRAWN
+    assert later.stale_blocks() == []
+
+
+def test_new_palette_base_alone_does_not_help():
+    moved = fbc.Bases(NEW_BASES.palette_base, BASES.meta_base, BASES.data_base)
+    result, drawn, update = redraw(REDRAWN, moved)
+
+    # Read with the new record, the untouched blocks are stale, and with the old one the redrawn.
+    with_new = fbc.decode_surface(result.writes, moved, SURFACE_BLOCKS)
+    assert with_new.stale_blocks() == list(range(REDRAWN, SURFACE_BLOCKS))
+    with_old = fbc.decode_surface(result.writes, BASES, SURFACE_BLOCKS)
+    assert with_old.stale_blocks() == list(range(REDRAWN))
+    assert all(block.pixels != update for block in with_old.blocks[:REDRAWN])
