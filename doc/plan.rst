@@ -579,6 +579,12 @@ Modes
      - Both clocks 10 ns
      - ``scan_en`` and ``test_mode`` high
 
+The layout flow times the functional mode with both static inputs left free. The shift paths then
+get hold repair, and the repairs see the slew and load of the ``test_mode`` net, which case
+analysis would hide from them while sign-off still judges it. No path starts from ``test_mode`` in
+the flow. Held at 0 in the first routed trial of the present flow, its net was driven by a BUFx2
+over 69 um of wire and had 114 ps of slew at SS (runs/skew_closed).
+
 Scan
 ====
 
@@ -725,8 +731,11 @@ quarter of its table.
 The read-return bus crosses the full width in a horizontal channel between the register files and
 the array, on M4 and M6. Its first stage stands within 20 um of the west edge and its second
 within 20 um of the east edge, and its pins are in the same bit order on both edges to keep bits
-from crossing. Each stage is a narrow region along its edge, beside the bus pins, only as wide as
-its registers need at half density.
+from crossing. Each stage is a narrow region along its edge, beside the bus pins. The output stage
+is as wide as its registers need at half density. The input stage is twice as wide, because hold
+repair puts about three buffers a bit into its region, since the input delay counts from the mean
+clock arrival, and at half density the region filled to 97% and hold repair ran out of room
+(runs/skew_closed).
 
 Pins on the north and south edges are on M5, and pins on the west and east edges on M4 and M6.
 The clock pins are on M7, so the clock trunk has no wire below M6 from its first segment on. The
@@ -761,8 +770,11 @@ Three kinds of load are then placed by hand:
 
 1. The six clock gates. The tree builder hangs them near the root, and in the first routed run
    the registers behind them were clocked about 100 ps early (runs/first_route). Each gate is
-   moved onto the path above its nearest leaf buffer, at the net whose arrival, plus the delay
-   through the gate and its own subtree, comes closest to that of the leaf.
+   weighed against its nearest leaf buffer, and a leaf buffer is one that drives registers, not
+   one that feeds only clock gates. The gate stays on its own net unless a net on the path above
+   that leaf brings its arrival, plus the delay through the gate and its own subtree, strictly
+   closer to the leaf's. Counting a gate-only buffer as a leaf once sent the write master's W
+   buffer gates to the root net and gave 64.9 ps of skew (runs/skew_trial).
 2. The twelve register-file clock pins (``wclk`` and ``rclk`` of each macro, about 25 fF each).
    They are held off the clock while the tree is built, since the builder would give them a tree
    of their own, clocked well ahead of the flops. Afterwards each pin gets its own buffer at leaf

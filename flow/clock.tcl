@@ -61,7 +61,9 @@ proc apply_trunk_rules {} {
   return $trunk
 }
 
-# Leaf nets of the ungated core clock tree: the buffer that drives each and the net before it
+# Leaf nets of the ungated core clock tree: the buffer that drives each and the net before it.
+# A net that feeds clock gates alone is no leaf. Its buffer sits beside the gates and runs a
+# whole gate subtree ahead of the registers, so taken as the target it sends the gates to the root.
 proc clock_leaves {} {
   set leaves {}
   set frontier [list [port_net core_clk]]
@@ -74,9 +76,10 @@ proc clock_leaves {} {
       if {![$iterm isInputSignal]} {
         continue
       }
-      if {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      set master_name [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^(BUF|INV)} $master_name]} {
         lappend buffers [$iterm getInst]
-      } else {
+      } elseif {![regexp {^ICG} $master_name]} {
         incr sinks
       }
     }

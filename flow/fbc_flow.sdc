@@ -6,3 +6,9 @@ unset_case_analysis [get_ports scan_en]
 # scan_en at 40% of the core clock period, as the other test ports
 set_input_delay {*}$core_outside -max 400 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+
+# test_mode is held by case analysis in every mode, which hides the slew and load of its net from
+# the repairs, while sign-off still judges them. Here it is left free, so that its buffer tree
+# keeps its limits, and no path starts from it.
+unset_case_analysis [get_ports test_mode]
+set_false_path -from [get_ports test_mode]

@@ -226,8 +226,12 @@ make_region compare_array $array_cells [list [expr {$middle - $array_width / 2}]
 
 # Read-return stages in narrow strips along their edges, beside the bus pins
 # and well within 20 um of the edge. The placer keeps other cells out of a
-# region, so each strip is only as wide as its registers need.
+# region, so each strip is only as wide as its cells need. Hold repair puts its
+# buffers for the input stage into that stage's strip, about three a bit, since
+# the input delay counts from the mean clock arrival. The input strip is sized
+# for them at a quarter of the registers' density.
 set stage_density 0.5
+set input_stage_density 0.25
 set first_stage {}
 set second_stage {}
 set pin_low $core_y1
@@ -256,6 +260,8 @@ foreach inst $first_stage {
   set master [$inst getMaster]
   set stage_area [expr {$stage_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
-set strip_width [expr {max(2.0, $stage_area / $stage_density / ($pin_high - $pin_low))}]
-make_region return_first $first_stage [list $core_x0 $pin_low [expr {$core_x0 + $strip_width}] $pin_high]
-make_region return_second $second_stage [list [expr {$core_x1 - $strip_width}] $pin_low $core_x1 $pin_high]
+set strip_height [expr {$pin_high - $pin_low}]
+set input_width [expr {max(2.0, $stage_area / $input_stage_density / $strip_height)}]
+set output_width [expr {max(2.0, $stage_area / $stage_density / $strip_height)}]
+make_region return_first $first_stage [list $core_x0 $pin_low [expr {$core_x0 + $input_width}] $pin_high]
+make_region return_second $second_stage [list [expr {$core_x1 - $output_width}] $pin_low $core_x1 $pin_high]

@@ -21,19 +21,24 @@ foreach inst $gates {
   set gate_delay [expr {[pin_arrival [gated_sink $inst]] - [pin_arrival $clock_pin]}]
   lassign [nearest_leaf $leaves {*}[lrange [$clock_pin getAvgXY] 1 2]] driver parent
   set target [pin_arrival [output_iterm $driver]]
-  set best $parent
-  set best_error ""
+
+  # The gate stays on its own net unless a net on the leaf's path comes closer. A gate that leaves
+  # a net unloads it, and the registers below that net then come out early.
+  set best $old_net
+  set best_error [expr {abs([pin_arrival [net_driver_iterm $old_net]] + $gate_delay - $target)}]
   for {set net $parent} {$net != "NULL" && [net_driver_iterm $net] != "NULL"} {set net [driver_input_net $net]} {
     set error [expr {abs([pin_arrival [net_driver_iterm $net]] + $gate_delay - $target)}]
-    if {$best_error == "" || $error < $best_error} {
+    if {$error < $best_error} {
       set best $net
       set best_error $error
     }
   }
-  $clock_pin disconnect
-  $clock_pin connect $best
-  remove_idle_clock_buffers $old_net
-  puts [format "Clock tree: %s moved to %s, %.1f ps from its leaf" [$inst getName] [$best getName] $best_error]
+  if {$best != $old_net} {
+    $clock_pin disconnect
+    $clock_pin connect $best
+    remove_idle_clock_buffers $old_net
+  }
+  puts [format "Clock tree: %s on %s, %.1f ps from its leaf" [$inst getName] [$best getName] $best_error]
 }
 
 # Register files at the level of the leaf buffers
