@@ -71,6 +71,7 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=apb",
+      "+test=commit",
       "+test=read_return"
     ],
     "timescale": "1ns/1ps"

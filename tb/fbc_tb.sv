@@ -186,6 +186,10 @@ module fbc_tb;
              fabric.aw_count, fabric.headers, fabric.w_count, fabric.write_beats, fabric.b_done);
     $display("BENCH FAIL");
     $finish;
+
+    // The run ends only after this time step, so the caller is held here to
+    // keep it from reaching BENCH PASS first
+    forever #1;
   endtask
 
   // Watchdog
@@ -424,20 +428,37 @@ module fbc_tb;
     $display("%0t: %s: stopped after %0d blocks, all written", $realtime, when, accepted / 16);
   endtask
 
+  // Cycles per block where blocks complete, at their metadata beats. The window
+  // starts at the 100th block of the frame, once the buffers between the input
+  // and the write channel are in steady state, so they cannot hide a slow writer.
+  localparam int TIMED_SKIP = 100;
+  localparam int TIMED_BLOCKS = 1000;
+
+  function automatic real completed_block_cycles(input int frame);
+    int first;
+    first = stream.frame_first[frame] / 16 + TIMED_SKIP;
+    return real'(fabric.meta_cycle[first + TIMED_BLOCKS] - fabric.meta_cycle[first]) / real'(TIMED_BLOCKS);
+  endfunction
+
   // Sustained workload and throughput
   task automatic test_workload();
     real block_cycles;
     real raw_block_cycles;
     load_case("workload");
-    if (stream.frames != 3 || stream.frame_first[1] < 64 * 16)
-      fail("workload needs three frames, the first of 64 blocks or more");
+    if (stream.frames != 3 || stream.frame_first[1] - stream.frame_first[0] <= 16 * (TIMED_SKIP + TIMED_BLOCKS)
+        || stream.frame_first[2] - stream.frame_first[1] <= 16 * (TIMED_SKIP + TIMED_BLOCKS))
+      fail($sformatf("workload needs three frames, the first two of more than %0d blocks", TIMED_SKIP + TIMED_BLOCKS));
     display.valid_percent = 30;
     power_on();
     commit_first_frame();
     run_frames();
     wait_complete();
-    block_cycles = stream.frame_block_cycles(0);
-    raw_block_cycles = stream.frame_block_cycles(1);
+    if (fabric.meta_beats != stream.blocks)
+      fail($sformatf("%0d metadata beats timed for %0d blocks", fabric.meta_beats, stream.blocks));
+    $display("FIGURE input_block_cycles %0.3f", stream.frame_block_cycles(0));
+    $display("FIGURE input_raw_block_cycles %0.3f", stream.frame_block_cycles(1));
+    block_cycles = completed_block_cycles(0);
+    raw_block_cycles = completed_block_cycles(1);
     $display("FIGURE block_cycles %0.3f", block_cycles);
     $display("FIGURE raw_block_cycles %0.3f", raw_block_cycles);
     if (block_cycles > 16.0) fail($sformatf("block_cycles %0.3f above 16", block_cycles));
@@ -480,6 +501,7 @@ module fbc_tb;
 
   // Core reset alone: mid-traffic, after a clean stop, and through read returns
   task automatic test_core_reset();
+    logic [39:0] data_base;
     load_case("small");
     stream.gap_percent = 10;
     fabric.aw_stall_percent = 20;
@@ -489,8 +511,20 @@ module fbc_tb;
     power_on();
     commit_first_frame();
 
-    // Mid-traffic, with blocks in the input and bursts on the fabric
+    // The first block takes the committed set, and only the data base of
+    // another set is then written, with no commit. Every reset below must
+    // bring back the committed set, not that data base nor zero bases.
+    stream.hold_at = 16;
     stream.running = 1;
+    wait_commit_taken();
+    data_base = ~frame_bases[0][39:0] & 40'hff_ffff_ff00;
+    apb.write(REG_DATA_BASE_LO, data_base[31:0]);
+    apb.write(REG_DATA_BASE_HI, {24'd0, data_base[39:32]});
+    apb.expect_read(REG_CTRL, 32'h1, 32'hffff_ffff, "CTRL after the set was taken");
+    $display("%0t: committed set taken, data base %h written to the shadow set alone", $realtime, data_base);
+    stream.hold_at = MAX_STIM_BEATS;
+
+    // Mid-traffic, with blocks in the input and bursts on the fabric
     wait_accepted(16 * 3 + 5);
     while (fabric.aw_count < 2) @(posedge core_clk);
     core_reset(12);
@@ -581,6 +615,166 @@ module fbc_tb;
     release_core_reset();
     wait_complete();
     if (apb_reset_cycles < 4) fail("too few cycles checked in APB reset");
+  endtask
+
+  // Base commits at the moment a frame takes them
+  localparam int SHADOW_STEPS = 7;
+  localparam int BACK_TO_BACK_STEPS = 6;
+  localparam int APB_RESET_STEPS = 7;
+
+  task automatic write_base_register(input int frame, input int register);
+    logic [39:0] base;
+    logic [11:0] address [0:5];
+    address = '{REG_DATA_BASE_LO, REG_DATA_BASE_HI, REG_META_BASE_LO, REG_META_BASE_HI, REG_PALETTE_BASE_LO,
+                REG_PALETTE_BASE_HI};
+    base = frame_bases[frame][40 * (register / 2) +: 40];
+    apb.write(address[register], register % 2 == 0 ? base[31:0] : {24'd0, base[39:32]});
+  endtask
+
+  // Commit the frame's set once the frame before has taken its own, and let
+  // the stream run up to the frame's first beat
+  task automatic commit_next(input int frame);
+    wait_commit_taken();
+    write_bases(frame);
+    commit();
+    check_commit_pending();
+    wait_accepted(stream.frame_first[frame]);
+  endtask
+
+  task automatic release_frame(input int frame);
+    stream.hold_at = frame + 1 < stream.frames ? stream.frame_first[frame + 1] : MAX_STIM_BEATS;
+  endtask
+
+  function automatic int first_burst(input int frame);
+    return fabric.frame_first_burst(stream.frame_first[frame] / 16);
+  endfunction
+
+  function automatic int last_burst(input int frame);
+    return fabric.frame_first_burst(stream.frame_first[frame + 1] / 16) - 1;
+  endfunction
+
+  task automatic test_commit();
+    int           frame;
+    int           release_delays [0:BACK_TO_BACK_STEPS-1];
+    int           release_cycles [0:APB_RESET_STEPS-1];
+    int           chosen [0:APB_RESET_STEPS-1];
+    real          release_lead;
+    realtime      reset_time;
+    realtime      release_time;
+    logic [119:0] previous_set;
+    string        which;
+    load_case("commits");
+    if (stream.frames < 1 + SHADOW_STEPS + BACK_TO_BACK_STEPS + APB_RESET_STEPS)
+      fail("commits needs more frames");
+    display.valid_percent = 20;
+    power_on();
+    commit_first_frame();
+    stream.hold_at = stream.frame_first[1];
+    stream.running = 1;
+    frame = 1;
+
+    // Shadow writes of the next set while the committed set waits for the
+    // frame start: the data base, then each register alone. The frame starts
+    // right after the write and must land at the committed set.
+    for (int step = 0; step < SHADOW_STEPS; step++) begin
+      commit_next(frame);
+      if (step == 0) begin
+        write_base_register(frame + 1, 0);
+        write_base_register(frame + 1, 1);
+      end else begin
+        write_base_register(frame + 1, step - 1);
+      end
+      release_frame(frame);
+      frame++;
+    end
+    $display("%0t: frames 1 to %0d started after shadow writes", $realtime, frame - 1);
+
+    // The next set written to all six registers back to back, from before
+    // the stream is released until the frame's first write is on AW, so that
+    // the frame start falls inside base register writes
+    release_delays = '{20, 26, 27, 28, 29, 35};
+    for (int step = 0; step < BACK_TO_BACK_STEPS; step++) begin
+      int      burst;
+      int      writes;
+      realtime start_time;
+      realtime loads [$];
+      realtime nearest;
+      commit_next(frame);
+      burst = first_burst(frame);
+      writes = 0;
+      loads.delete();
+      fork
+        while (fabric.aw_count <= burst) begin
+          write_base_register(frame + 1, writes % 6);
+          writes++;
+
+          // The register loads at the edge that ends the access phase
+          loads.push_back($realtime - apb.DRIVE_DELAY_NS);
+        end
+        begin
+          repeat (release_delays[step]) @(posedge core_clk);
+          @(negedge core_clk);
+          release_frame(frame);
+          wait_accepted(stream.frame_first[frame] + 1);
+          start_time = $realtime;
+        end
+      join
+      nearest = 1.0e6;
+      foreach (loads[i])
+        if ((loads[i] > start_time ? loads[i] - start_time : start_time - loads[i]) < nearest)
+          nearest = loads[i] > start_time ? loads[i] - start_time : start_time - loads[i];
+      if (nearest > 15.0)
+        fail($sformatf("frame %0d did not start among base register writes", frame));
+      $display("%0t: frame %0d started among %0d base register writes, %0.1f ns from the nearest load",
+               $realtime, frame, writes, nearest);
+      frame++;
+    end
+
+    // An APB reset with a commit pending, at offsets around the frame start.
+    // The reset drops the commit and enable, so the frame takes the committed
+    // set only if it starts before the core sees them fall, and else the set of
+    // the frame before. Either way it must use one whole set.
+    release_cycles = '{0, 6, 9, 10, 11, 13, 24};
+    previous_set = frame_bases[frame - 1];
+    for (int step = 0; step < APB_RESET_STEPS; step++) begin
+      commit_next(frame);
+      fabric.expect_either(first_burst(frame), last_burst(frame), frame_bases[frame], previous_set);
+      fork
+        begin
+          @(posedge apb_clk);
+          #3.1;
+          apb_rst_n = 1'b0;
+          reset_time = $realtime;
+          repeat (4) @(posedge apb_clk);
+          #4.3;
+          apb_rst_n = 1'b1;
+        end
+        begin
+          @(posedge apb_clk);
+          repeat (release_cycles[step]) @(posedge core_clk);
+          @(negedge core_clk);
+          release_frame(frame);
+          release_time = $realtime;
+        end
+      join
+      enable = 1'b0;
+      apb.expect_read(REG_CTRL, 32'h0, 32'hffff_ffff, "CTRL after APB reset");
+      set_enable(1'b1);
+      while (fabric.chosen_other < 0) @(posedge core_clk);
+      chosen[step] = fabric.chosen_other;
+      release_lead = (release_time - reset_time) / period_ns;
+      which = chosen[step] != 0 ? "previous" : "committed";
+      $display("%0t: frame %0d, stream released %0.1f core cycles after apb_rst_n fell, written at the %s set",
+               $realtime, frame, release_lead, which);
+      if (chosen[step] == 0) previous_set = frame_bases[frame];
+      frame++;
+    end
+    wait_complete();
+    wait_idle();
+    check_counts(stream.blocks, stream.frames);
+    if (chosen[0] != 0 || chosen[APB_RESET_STEPS - 1] != 1)
+      fail("the earliest frame start must take the committed set and the latest the previous one");
+    if (apb_reset_cycles < 4 * APB_RESET_STEPS) fail("too few cycles checked in APB reset");
   endtask
 
   // Register map, base commits, errors and accesses during core reset
@@ -806,6 +1000,7 @@ module fbc_tb;
       "core_reset": test_core_reset();
       "apb_reset": test_apb_reset();
       "apb": test_apb();
+      "commit": test_commit();
       "read_return": test_read_return();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

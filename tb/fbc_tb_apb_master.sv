@@ -29,6 +29,7 @@ module fbc_tb_apb_master
     $display("%0t: apb: %s", $realtime, message);
     $display("BENCH FAIL");
     $finish;
+    forever #1;
   endtask
 
   // Access phase until pready, starting right after a clock edge

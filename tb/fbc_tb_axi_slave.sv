@@ -49,6 +49,18 @@ module fbc_tb_axi_slave
   int     b_wait = 0;
   int     error_responses = 0;
 
+  // Cycle of each metadata beat, where a block completes
+  longint cycle = 0;
+  int     meta_beats = 0;
+  longint meta_cycle [0:MAX_BLOCKS-1];
+
+  // A frame whose base set is read from its first address
+  int           choice_first = -1;
+  int           choice_last = -1;
+  logic [119:0] choice_expected;
+  logic [119:0] choice_other;
+  int           chosen_other = -1;
+
   // Stall and error settings
   int          aw_stall_percent = 0;
   int          w_stall_percent = 0;
@@ -80,6 +92,7 @@ module fbc_tb_axi_slave
     $display("%0t: axi: %s", $realtime, message);
     $display("BENCH FAIL");
     $finish;
+    forever #1;
   endtask
 
   // Read writes.hex into bursts and beats
@@ -151,17 +164,56 @@ module fbc_tb_axi_slave
     return expect_strobe[expect_first_beat[aw_count - 1]] != 16'hffff;
   endfunction
 
-  // Moves the expected writes of a one-frame case, whose first burst is the
-  // palette record, from one base set to another
-  task automatic rebase(input logic [119:0] from, input logic [119:0] to);
-    for (int h = 0; h < headers; h++) begin
-      if (h == 0)
-        expect_address[h] = expect_address[h] - from[119:80] + to[119:80];
-      else if (expect_strobe[expect_first_beat[h]] != 16'hffff)
-        expect_address[h] = expect_address[h] - from[79:40] + to[79:40];
-      else
-        expect_address[h] = expect_address[h] - from[39:0] + to[39:0];
+  // First burst of the frame that follows this many blocks, its palette record
+  function automatic int frame_first_burst(input int blocks_before);
+    int seen;
+    seen = 0;
+    for (int h = 0; h < headers && seen < blocks_before; h++) begin
+      if (expect_strobe[expect_first_beat[h]] != 16'hffff) seen++;
+      if (seen == blocks_before) return h + 1;
     end
+    return blocks_before == 0 ? 0 : headers;
+  endfunction
+
+  // Moves the expected writes of bursts first to last, which begin with a
+  // palette record, from one base set to another. A metadata word changes
+  // byte lanes with bit 3 of its address.
+  task automatic rebase_bursts(input int first, input int last, input logic [119:0] from,
+                               input logic [119:0] to);
+    int beat;
+    for (int h = first; h <= last && h < headers; h++) begin
+      beat = expect_first_beat[h];
+      if (h == first) begin
+        expect_address[h] = expect_address[h] - from[119:80] + to[119:80];
+      end else if (expect_strobe[beat] != 16'hffff) begin
+        expect_address[h] = expect_address[h] - from[79:40] + to[79:40];
+        if (expect_address[h][3] && expect_strobe[beat] == 16'h00ff) begin
+          expect_strobe[beat] = 16'hff00;
+          expect_data[beat] = expect_data[beat] << 64;
+        end else if (!expect_address[h][3] && expect_strobe[beat] == 16'hff00) begin
+          expect_strobe[beat] = 16'h00ff;
+          expect_data[beat] = expect_data[beat] >> 64;
+        end
+      end else begin
+        expect_address[h] = expect_address[h] - from[39:0] + to[39:0];
+      end
+    end
+  endtask
+
+  // Moves the whole of a one-frame case
+  task automatic rebase(input logic [119:0] from, input logic [119:0] to);
+    rebase_bursts(0, headers - 1, from, to);
+  endtask
+
+  // Bursts first to last are expected at one base set, or all of them at the
+  // other, decided by the palette record's address when it is offered
+  task automatic expect_either(input int first, input int last, input logic [119:0] expected,
+                               input logic [119:0] other);
+    choice_first = first;
+    choice_last = last;
+    choice_expected = expected;
+    choice_other = other;
+    chosen_other = -1;
   endtask
 
   task automatic hold_w(input int cycles);
@@ -169,7 +221,9 @@ module fbc_tb_axi_slave
   endtask
 
   always @(posedge clk) begin
+    cycle = cycle + 1;
     if (!rst_n) begin
+      meta_beats = 0;
       aw_count = 0;
       w_count = 0;
       wlast_count = 0;
@@ -185,6 +239,17 @@ module fbc_tb_axi_slave
     end else begin
       if (checking && $isunknown({awvalid, wvalid, bready}))
         fail("awvalid, wvalid or bready unknown out of reset");
+
+      // Base set of a chosen frame
+      if (awvalid === 1'b1 && aw_count == choice_first) begin
+        chosen_other = 0;
+        if (awaddr !== expect_address[aw_count]
+            && awaddr === expect_address[aw_count] - choice_expected[119:80] + choice_other[119:80]) begin
+          rebase_bursts(choice_first, choice_last, choice_expected, choice_other);
+          chosen_other = 1;
+        end
+        choice_first = -1;
+      end
 
       // Address channel
       if (aw_waiting && (awvalid !== 1'b1 || {awlen, awaddr} !== aw_held))
@@ -215,6 +280,10 @@ module fbc_tb_axi_slave
                          wstrb, wlast, wdata));
         w_count = w_count + 1;
         if (wlast) wlast_count = wlast_count + 1;
+        if (wstrb != 16'hffff && meta_beats < MAX_BLOCKS) begin
+          meta_cycle[meta_beats] = cycle;
+          meta_beats = meta_beats + 1;
+        end
       end
       w_waiting = wvalid === 1'b1 && wready !== 1'b1;
       w_held = {wlast, wstrb, wdata};

@@ -6,8 +6,9 @@ package fbc_tb_pkg;
 
   // Vector limits
   localparam int PALETTE_ENTRIES = 24;
-  localparam int MAX_STIM_BEATS = 8192;
-  localparam int MAX_WRITE_LINES = 24576;
+  localparam int MAX_STIM_BEATS = 40960;
+  localparam int MAX_BLOCKS = MAX_STIM_BEATS / 16;
+  localparam int MAX_WRITE_LINES = 49152;
   localparam int MAX_FRAMES = 64;
 
   // Register map

@@ -28,6 +28,7 @@ module fbc_tb_read_return
     $display("%0t: read return: %s", $realtime, message);
     $display("BENCH FAIL");
     $finish;
+    forever #1;
   endtask
 
   always @(posedge clk) begin

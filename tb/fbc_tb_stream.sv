@@ -41,6 +41,7 @@ module fbc_tb_stream
     $display("%0t: stream: %s", $realtime, message);
     $display("BENCH FAIL");
     $finish;
+    forever #1;
   endtask
 
   // Read a case and find its frames

@@ -13,7 +13,7 @@ sys.path.insert(0, str(HERE.parent.parent / "model"))
 import fbc_model as fbc  # noqa: E402
 
 ENTRIES = 24
-SIZE_LIMIT = 3 * 1024 * 1024
+SIZE_LIMIT = 6 * 1024 * 1024
 FILES = ("stim.hex", "writes.hex", "config.hex", "counts.hex", "codings.hex")
 
 
@@ -172,9 +172,14 @@ def random_bases(rng):
                      data_base=rng.getrandbits(31) << 8)
 
 
+# Blocks in each timed frame. The bench times 1,000 blocks from the 100th, so a frame needs more
+# than 1,100.
+TIMED_BLOCKS = 1200
+
+
 def workload():
     rng = random.Random(101)
-    case = Case("workload", "Sustained throughput: 64 compressible blocks, 64 noise blocks, then "
+    case = Case("workload", "Sustained throughput: 15-beat delta blocks, noise blocks, then "
                             "compressible blocks that owe two beats ahead of raw blocks.")
 
     def smooth(index):
@@ -187,16 +192,11 @@ def workload():
         widths = [(step + spread * c + offset) % 9 for c, spread in enumerate((0, 2, 3, 5))]
         return controlled(rng, widths, [rng.randrange(15) for _ in range(4)])
 
-    first = ([smooth(n) for n in range(6)]
-             + [heavy(total) for total in rng.sample(range(22, 30), 8)]
-             + [rotation(step, 0) for step in range(9)]
-             + [smooth(n) for n in range(6, 14)]
-             + [heavy(total) for total in rng.sample(range(22, 30), 8)]
-             + [rotation(step, 4) for step in range(9)]
-             + [smooth(n) for n in range(14, 30)])
+    # Widths adding up to 28 or 29 take 32 + 63 * 28 = 1796 or 1859 bits, 15 beats either way
+    first = [heavy(rng.choice((28, 29))) for _ in range(TIMED_BLOCKS)]
     case.add_frame(list(enumerate(first)), fixed_bases(0x01))
 
-    rough = [(index, noise(rng)) for index in range(64, 128)]
+    rough = [(TIMED_BLOCKS + n, noise(rng)) for n in range(TIMED_BLOCKS)]
     case.add_frame(rough, fixed_bases(0x01))
 
     ranks = case.ranks()
@@ -212,7 +212,9 @@ def workload():
             third.append(noise(rng))
         else:
             third.append(ranked(rng, ranks, [rng.randrange(4) for _ in range(16)]))
-    case.add_frame([(128 + n, image) for n, image in enumerate(third)], fixed_bases(0x01))
+    third += [rotation(step, offset) for offset in (0, 4) for step in range(9)]
+    case.add_frame([(2 * TIMED_BLOCKS + n, image) for n, image in enumerate(third)],
+                   fixed_bases(0x01))
     return case
 
 
@@ -323,6 +325,37 @@ def basecommit():
     for frame in range(3):
         blocks = [(index, noise(rng)) for index in range(12)]
         case.add_frame(blocks, fixed_bases(0x10 + frame))
+    return case
+
+
+def halves_of(bases):
+    """The six base register values of a base set."""
+    values = (bases.data_base, bases.meta_base, bases.palette_base)
+    return [value >> shift & mask for value in values
+            for shift, mask in ((0, 0xFFFF_FFFF), (32, 0xFF))]
+
+
+COMMIT_FRAMES = 21
+
+
+def commits():
+    rng = random.Random(707)
+    case = Case("commits", "Short frames whose base sets differ from the last in every register.")
+    flat = fbc.pack_pixel(0x18, 0x60, 0xA8, 0xFF)
+    previous = None
+    for frame in range(COMMIT_FRAMES):
+        while True:
+            bases = fbc.Bases(palette_base=rng.getrandbits(32) << 8,
+                              meta_base=rng.getrandbits(37) << 3,
+                              data_base=rng.getrandbits(32) << 8)
+            if previous is None or all(a != b for a, b in zip(halves_of(bases),
+                                                              halves_of(previous))):
+                break
+        indices = rng.sample(range(1 << 24), 3)
+        blocks = [gradient(rng, 4), noise(rng), solid(flat)]
+        rng.shuffle(blocks)
+        case.add_frame(list(zip(indices, blocks)), bases)
+        previous = bases
     return case
 
 
@@ -456,21 +489,28 @@ def check_coverage(case, result):
     by_frame = [[b for b in blocks if b.frame == f] for f in range(len(case.frames))]
 
     if case.name == "workload":
-        require(len(by_frame[0]) >= 64 and all(b.coding == fbc.CODING_DELTA for b in by_frame[0]),
-                case, "frame 0 must be 64 or more delta blocks")
-        require(sum(owes_two(b) and b.beats >= 12 for b in by_frame[0]) >= 8, case,
-                "frame 0 needs blocks of 12 to 15 beats that owe two beats in their last cycle")
-        require(all(b.coding == fbc.CODING_RAW for b in by_frame[1]), case,
-                "frame 1 must be all raw")
+        for frame, coding, beats in ((0, fbc.CODING_DELTA, 15), (1, fbc.CODING_RAW, 16)):
+            require(len(by_frame[frame]) >= TIMED_BLOCKS
+                    and all(b.coding == coding and b.beats == beats for b in by_frame[frame]),
+                    case, f"frame {frame} must be {TIMED_BLOCKS} or more blocks of "
+                          f"{fbc.CODING_NAMES[coding]} coding in {beats} beats")
+        require(all(owes_two(b) for b in by_frame[0]), case,
+                "every block of frame 0 must owe two beats in its last cycle")
+        require(len({b.index for b in blocks}) == len(blocks), case,
+                "block indices must be distinct")
         pairs = list(zip(by_frame[2], by_frame[2][1:]))
         require(sum(owes_two(a) and b.coding == fbc.CODING_RAW for a, b in pairs) >= 4, case,
                 "frame 2 needs raw blocks right after blocks that owe two beats")
         require(sum(a.coding == fbc.CODING_RAW and b.coding != fbc.CODING_RAW
                     for a, b in pairs) >= 3, case,
                 "frame 2 needs compressible blocks right after raw ones")
-        peaks = {(c, b.widths[c]) for b in by_frame[0] for c in range(4)}
+        peaks = {(c, b.widths[c]) for b in blocks if b.coding == fbc.CODING_DELTA
+                 for c in range(4)}
         require(all((c, w) in peaks for c in range(4) for w in range(9)), case,
-                "frame 0 needs every width on every channel")
+                "delta blocks need every width on every channel")
+        heavy = {(c, b.widths[c]) for b in by_frame[0] for c in range(4)}
+        require(all((c, w) in heavy for c in range(4) for w in range(4, 9)), case,
+                "frame 0 needs the widths 4 to 8 on every channel")
     elif case.name == "counts":
         for frame in (0, 2):
             table = result.tables[frame]
@@ -508,6 +548,14 @@ def check_coverage(case, result):
         misses, overwrites, replacements = collector_summary(collector_events(case)[2])
         require(misses > ENTRIES and overwrites and replacements, case,
                 "frame 2 must overflow the collector")
+    elif case.name == "commits":
+        require(len(case.frames) >= COMMIT_FRAMES, case, f"{COMMIT_FRAMES} frames needed")
+        require(all(a != b for before, after in zip(case.bases, case.bases[1:])
+                    for a, b in zip(halves_of(before), halves_of(after))), case,
+                "every base register must change between frames")
+        require({b.meta_base >> 3 & 1 for b in case.bases} == {0, 1}, case,
+                "metadata bases need bit 3 both clear and set")
+        require(all(codings[name] for name in codings), case, f"codings {codings}")
     elif case.name == "basecommit":
         require(codings["raw"] == len(blocks), case, "every block must be raw")
         require(len(set((b.palette_base, b.meta_base, b.data_base) for b in case.bases)) == 3,
@@ -572,22 +620,23 @@ def readme(cases):
 
     descriptions = {
         "workload": [
-            "Frame 0 holds 64 blocks (indices 0 to 63), all delta coded because the first frame "
-            "has no palette. Thirty are smooth gradients of 3 to 7 beats. Sixteen come in two "
-            "runs of eight back to back with channel widths adding up to 22 to 29, so they take "
-            "12 to 15 beats. The other eighteen step every channel through the widths 0 to 8. "
-            "In each of these 34 blocks every channel has its widest residual at one pixel of a "
-            "sub-block other than the last, and all its other residuals fit in one bit less. "
-            "Most of the frame's blocks end in their last cycle with one beat complete and part "
-            "of another left, which the packer must hold.",
+            f"Frame 0 holds {TIMED_BLOCKS:,} blocks (indices 0 to {TIMED_BLOCKS - 1}), all "
+            "delta coded because the first frame has no palette. Their channel widths add up "
+            "to 28 or 29, so every block takes exactly 15 payload beats and, with its metadata "
+            "beat, fills the write channel for 16 cycles. Every channel has its widest residual "
+            "at one pixel of a sub-block other than the last, and all its other residuals fit "
+            "in one bit less. Every block ends in its last cycle with one beat complete and "
+            "part of another left, which the packer must hold.",
             "",
-            "Frame 1 holds 64 noise blocks (indices 64 to 127), all raw. The bench measures "
-            "cycles per block on frames 0 and 1.",
+            f"Frame 1 holds {TIMED_BLOCKS:,} noise blocks (indices {TIMED_BLOCKS} to "
+            f"{2 * TIMED_BLOCKS - 1}), all raw. The bench times blocks 100 to 1,100 of frames "
+            "0 and 1 where their metadata is written.",
             "",
-            "Frame 2 (indices 128 to 150) puts a noise block right after a delta block that "
-            "ends with a held beat, six times, so that the held beat is still waiting when the "
-            "raw block's last sub-block arrives. Raw blocks are followed by delta blocks and by "
-            "palette blocks built from the palette of frame 1.",
+            f"Frame 2 (indices from {2 * TIMED_BLOCKS}) puts a noise block right after a delta "
+            "block that ends with a held beat, six times, so that the held beat is still "
+            "waiting when the raw block's last sub-block arrives. Raw blocks are followed by "
+            "delta blocks and by palette blocks built from the palette of frame 1. The frame "
+            "ends with eighteen delta blocks that step every channel through the widths 0 to 8.",
         ],
         "random1": [
             "Four frames of 10 to 24 blocks drawn from a fixed colour set (transparent black, "
@@ -621,6 +670,15 @@ def readme(cases):
         "basecommit": [
             "Three frames of 12 noise blocks (indices 0 to 11), all raw, each frame with its "
             "own bases. The bench commits frame *f+1*'s bases while frame *f* runs.",
+        ],
+        "commits": [
+            f"The case has {COMMIT_FRAMES} frames of three blocks (a gradient, noise and a "
+            "solid colour, which is palette coded with no payload from frame 1 on) at random "
+            "indices. Each "
+            "frame's bases differ from the frame before in all six base registers, so a frame "
+            "that starts with any register of the wrong set is written elsewhere. The bench "
+            "uses it for shadow writes, back-to-back writes and APB resets at the moment a "
+            "frame takes its committed set.",
         ],
         "small": [
             "One frame of six blocks (indices 0x10 to 0x15): a solid colour, a gradient, "
@@ -714,7 +772,7 @@ def build():
     cases = []
     for case in (workload(), random_case("random1", 1, 4),
                  random_case("random2", 2, 5, wrap_frame=2),
-                 palette_case(), basecommit(), small(), counts()):
+                 palette_case(), basecommit(), commits(), small(), counts()):
         result = fbc.run(case.stimulus, case.bases, ENTRIES)
         errors = fbc.round_trip_errors(case.stimulus, case.bases, result.writes, ENTRIES)
         if errors:
