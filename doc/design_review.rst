@@ -4,8 +4,11 @@ Mamore-FBC design review
 
 The plan was reviewed against the requirements before design work began, by working concrete
 cases through it and recomputing its budgets. Thirteen faults were found, each shown by a failing
-case, and the plan was changed for each. The fixes are part of the Mamore-FBC specification. The
-runs named ``test=...`` are testbench runs (``+test=`` on the simulator's command line). A row
+case, and the plan was changed for each. The fixes are part of the Mamore-FBC specification. A
+second review of the plan, made once the block was routed, raised four more cases (R14 to R17).
+Two were already handled by the specification and now have directed tests, one needed a rule in
+the interface specification and the reference model, and one changed how the bench measures
+throughput. The runs named ``test=...`` are testbench runs (``+test=`` on the simulator's command line). A row
 stays open until its covering run has passed and the row is marked closed.
 
 .. list-table::
@@ -52,7 +55,7 @@ stays open until its covering run has passed and the row is marked closed.
      - High
      - Shadow bases taken through a commit at frame start, low base bits held at zero.
      - ``test=random`` with seeds 1 and 2 (commits while frames run), ``test=apb`` (low base
-       bits)
+       bits), ``test=commit`` (see R14)
      - closed, bench
    * - R5
      - An incompressible frame leaves about 40 beats queued at frame end, and the next frame's
@@ -135,3 +138,50 @@ stays open until its covering run has passed and the row is marked closed.
      - ``test=workload`` (case ``workload``, delta blocks that end with a beat held, 16 cycles a
        block)
      - closed, bench (the held-beat branch is reached)
+   * - R14
+     - Software commits set A and, before the next frame start takes it, writes part of set B
+       into the shadow registers. If the frame start copied the shadow registers, the frame would
+       take B's data base with A's other bases, and an APB write or reset on the capturing edge
+       could mix single bits.
+     - High
+     - Already handled. A commit copies the shadow set into a committed set that only a commit
+       changes, a commit while one is pending is ignored, and the committed set has no reset, so
+       it stays whole while the core can take it. An APB reset withdraws the pending commit.
+     - ``test=commit``: shadow writes of each register alone right before the frame start,
+       writes of all six back to back across it, and an APB reset at seven offsets around it;
+       every frame must land at one whole set, the committed one at the earliest offset and the
+       previous one at the latest
+     - closed, bench
+   * - R15
+     - After a frame takes set A, a core reset clears the core's base sets. Software does not
+       commit again, so the next frame would be written at zero bases, or at a half-written next
+       set if the shadow registers were reloaded.
+     - High
+     - Already handled. The committed set stays in the APB domain, and after a core reset the APB
+       side offers it again before the core accepts a block.
+     - ``test=core_reset`` (the set is taken, then only another data base is written to the
+       shadow set, then three core resets; each time the case comes out at set A)
+     - closed, bench
+   * - R16
+     - A frame that keeps the bases and redraws only some blocks writes its palette record over
+       the one that the untouched palette-coded blocks still need. They decode with the wrong
+       colours, and the generation bit, which repeats every two frames, cannot tell.
+     - Medium
+     - The interface specification requires a frame at kept bases to rewrite every block of the
+       surface before it is read; a partial redraw is expanded by the render back-end or given
+       bases of its own. The reference model decodes a surface from its memory image and reports
+       stale blocks.
+     - Model tests ``test_partial_redraw_at_kept_bases_leaves_stale_blocks``,
+       ``test_full_redraw_at_kept_bases_decodes_the_last_frame``,
+       ``test_generation_bit_misses_a_block_two_frames_old`` and two more
+     - closed, specification and model (no RTL change)
+   * - R17
+     - Throughput timed at the input over 64 blocks reads 16 cycles a block even if the write
+       master loses a cycle a block, because the staging SRAMs, the raw buffer and the metadata
+       queue absorb the backlog.
+     - High
+     - The bench times blocks where they complete, at their metadata W beats, over 1,000 blocks
+       after 100 blocks of steady state, with 15 payload beats a compressible block.
+     - ``test=workload`` (1,200 delta blocks of 15 beats and 1,200 raw blocks; 16.000 and 17.000
+       cycles a block)
+     - closed, bench
