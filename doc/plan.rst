@@ -444,6 +444,12 @@ free staging write cycle that a compressed block always leaves, since it fills a
 A raw block needs 16 payload beats and one metadata beat, and incompressible surfaces therefore
 run at one block per 17 cycles. The input then waits on the raw buffer slots.
 
+Both rates are measured where blocks complete, at their metadata beats on the W channel, over
+1,000 blocks after the first 100 of a frame, with compressible blocks of 15 payload beats. Timed
+at the input instead, a write master that lost a cycle a block would still read 16 cycles for
+more than a thousand blocks, because the staging SRAMs, the raw buffer and the metadata queue
+take up the backlog.
+
 The frame-end stall is counted apart from these figures. It takes the drain of the pipeline, any
 wait for the palette record to be taken, and at most ``2*PALETTE_ENTRIES + 16`` cycles of ranking.
 At 24 entries and 1920x1080 a frame has 32,400 blocks, or 518,400 cycles at 16 cycles a block,
