@@ -6,3 +6,6 @@ SIM_FOUR_STATE = poppy sim --threads 4 --seed 1
 # Two-state simulation of the layout's gate netlist
 SIM_GATES_BUILD = verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN
 SIM_GATES_RUN_ARGS = +verilator+rand+reset+2
+
+# Two-state build of the bench with the RTL, for the run at another palette size
+SIM_BENCH_BUILD = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 --top-module fbc_tb
