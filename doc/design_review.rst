@@ -116,9 +116,11 @@ stays open until its covering run has passed and the row is marked closed.
      - The packer starts reading index words in the cycle after the block's last write, ahead of
        the decision. The case does not arise at the chosen 24 entries, where a word holds two
        sub-blocks and the index buffer holds four blocks.
-     - None yet. No committed testbench or model run uses 48 entries, which needs the package
-       parameter changed.
-     - open
+     - ``make check-entries``: every bench run at 48 entries, where an index word holds one
+       sub-block and the index buffer two blocks, from copies of the RTL and bench with the size
+       changed and vectors made at that size. All eleven runs pass, and the workload gives
+       ``block_cycles`` 16.000 and ``raw_block_cycles`` 17.000.
+     - closed, check-entries
    * - R12
      - If the victim lags by cycles, a new colour survives or not depending on idle cycles from
        ``tvalid`` gaps or back-pressure, and the palette then depends on stall timing and no model

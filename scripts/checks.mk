@@ -85,3 +85,59 @@ check-clock:
 
 check-grade-read:
 	python3 scripts/check_grade_read.py $(CHECK_SIGNOFF)/timing
+
+# Testbench at 48 palette entries, from copies of the two packages and vectors made at that
+# size. The build takes minutes, so it stays out of the checks list.
+ENTRIES_DIR := build/entries48
+ENTRIES_LOGS := $(ENTRIES_DIR)/logs
+ENTRIES_DESIGN = python3 -c 'import json; design = json.load(open("design.json")); print(*$(1))'
+ENTRIES_RTL_FILES = $(shell $(call ENTRIES_DESIGN,design["files"]))
+ENTRIES_BENCH_FILES = $(shell $(call ENTRIES_DESIGN,design["bench"]["files"]))
+ENTRIES_BLOCK_CYCLES ?= 16.0
+
+# Every run of the bench, with a comma in place of the space between plusargs
+ENTRIES_RUNS ?= $(shell python3 -c 'import json; design = json.load(open("design.json")); \
+    print(*[run.replace(" ", ",") for run in design["bench"]["plusargs"]])')
+
+.PHONY: check-entries
+check-entries:
+	rm -rf $(ENTRIES_DIR)/rtl $(ENTRIES_DIR)/tb $(ENTRIES_DIR)/tests $(ENTRIES_DIR)/obj_dir $(ENTRIES_LOGS)
+	mkdir -p $(ENTRIES_LOGS)
+	cp --parents $(ENTRIES_RTL_FILES) $(wildcard rtl/models/*.sv) $(ENTRIES_BENCH_FILES) $(ENTRIES_DIR)
+
+	@# Size in both package copies, one line each
+	for package in rtl/fbc_pkg.sv tb/fbc_tb_pkg.sv; do \
+	  sed -i -E 's/^( *localparam int PALETTE_ENTRIES = )[0-9]+;/\148;/w $(ENTRIES_LOGS)/changed.txt' \
+	      $(ENTRIES_DIR)/$$package; \
+	  changed=$$(wc -l < $(ENTRIES_LOGS)/changed.txt); \
+	  sized=$$(grep -c 'PALETTE_ENTRIES = 48;' $(ENTRIES_DIR)/$$package); \
+	  [ "$$changed" -eq 1 ] && [ "$$sized" -eq 1 ] \
+	      || { echo "check-entries: FAIL, $$package changed on $$changed lines, $$sized at 48"; exit 1; }; \
+	done
+
+	python3 tests/cases/generate.py --entries 48 --out $(ENTRIES_DIR)/tests/cases \
+	    > $(ENTRIES_LOGS)/vectors.log 2>&1 || { tail -20 $(ENTRIES_LOGS)/vectors.log; exit 1; }
+
+	cd $(ENTRIES_DIR) && $(SIM_BENCH_BUILD) \
+	    $(ENTRIES_RTL_FILES) $(wildcard rtl/models/*.sv) $(ENTRIES_BENCH_FILES) > logs/build.log 2>&1 \
+	    || { tail -20 logs/build.log; exit 1; }
+
+	@# Runs start in the copy, since the bench opens tests/cases from its working folder. The
+	@# simulator's own closing lines start with a dash and are skipped.
+	failed=0; \
+	for run in $(ENTRIES_RUNS); do \
+	  name=$$(echo "$$run" | sed -e 's/^+test=//' -e 's/,+/_/g' -e 's/=/_/g'); \
+	  ( cd $(ENTRIES_DIR) && timeout 600 obj_dir/Vfbc_tb $${run//,/ } ) > $(ENTRIES_LOGS)/$$name.log 2>&1; \
+	  status=$$?; \
+	  last=$$(grep -v '^- ' $(ENTRIES_LOGS)/$$name.log | tail -1); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "$${run//,/ }: pass"; \
+	  else echo "$${run//,/ }: FAIL, exit $$status, last line: $$last"; failed=1; fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
+	@# Throughput at this size
+	grep '^FIGURE' $(ENTRIES_LOGS)/workload.log
+	awk '$$1 == "FIGURE" && $$2 == "block_cycles" { seen = 1; high = $$3 > $(ENTRIES_BLOCK_CYCLES) } \
+	    END { if (!seen || high) exit 1 }' $(ENTRIES_LOGS)/workload.log \
+	    || { echo "check-entries: FAIL, block_cycles missing or above $(ENTRIES_BLOCK_CYCLES)"; exit 1; }
+	@echo "check-entries: PASS"
