@@ -8,4 +8,4 @@ SIM_GATES_BUILD = verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-sty
 SIM_GATES_RUN_ARGS = +verilator+rand+reset+2
 
 # Two-state build of the bench with the RTL, for the run at another palette size
-SIM_BENCH_BUILD = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 --top-module fbc_tb
+SIM_BENCH_BUILD = poppy verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 --top-module fbc_tb
