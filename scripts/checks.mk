@@ -16,7 +16,7 @@ CHECK_RTL ?= rtl
 CHECK_CLOCKS ?= core_clk,apb_clk
 
 .PHONY: checks check-xprop check-scan check-vt check-trunk check-pipe check-clock check-grade-read
-checks: check-xprop check-scan check-vt check-trunk check-pipe check-clock check-grade-read
+checks: check-xprop check-scan check-vt check-trunk check-pipe check-clock check-grade-read check-entries
 
 # Four-state reset simulation of the RTL
 CHECK_RTL_FILES = $(CHECK_RTL)/fbc_pkg.sv $(filter-out %/fbc_pkg.sv,$(sort $(wildcard $(CHECK_RTL)/*.sv))) \
@@ -86,8 +86,7 @@ check-clock:
 check-grade-read:
 	python3 scripts/check_grade_read.py $(CHECK_SIGNOFF)/timing
 
-# Testbench at 48 palette entries, from copies of the two packages and vectors made at that
-# size. The build takes minutes, so it stays out of the checks list.
+# Testbench at 48 palette entries, from copies of the two packages and vectors made at that size
 ENTRIES_DIR := build/entries48
 ENTRIES_LOGS := $(ENTRIES_DIR)/logs
 ENTRIES_DESIGN = python3 -c 'import json; design = json.load(open("design.json")); print(*$(1))'
