@@ -114,6 +114,28 @@ something is beside this table.
      - not read
      - not read
 
+   * - `skew_closed`_ (run B)
+     - 24 entries, clock-gate move fixed, wider input stage region, test_mode free in the flow
+     - GDS, sign-off clocks, slack, electrical
+     - +26.7
+     - 0
+     - +10.2
+     - none left after detailed routing
+     - not run
+     - not read
+     - not read
+
+   * - `final_24b`_
+     - as skew_closed run B, from an empty build folder
+     - GDS, whole sign-off (SIGNOFF PASS), every own check
+     - +26.7
+     - 0
+     - +10.2
+     - none left after detailed routing
+     - 0
+     - 46,003 placed
+     - 6,410 cells, 1,319 macros
+
 .. _trial_synthesis: trial_synthesis.rst
 .. _first_placement: first_placement.rst
 .. _cell_choice: cell_choice.rst
@@ -122,3 +144,5 @@ something is beside this table.
 .. _routed_24: routed_24.rst
 .. _final_24: final_24.rst
 .. _skew_trial: skew_trial.rst
+.. _skew_closed: skew_closed.rst
+.. _final_24b: final_24b.rst
