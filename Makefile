@@ -25,18 +25,24 @@ vectors:
 SIGNOFF_JOBS ?= 8
 PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 
-.PHONY: signoff-bench signoff-early signoff ci
+.PHONY: signoff-bench signoff-early signoff release ci
 signoff-bench:
 	signoff run signoff/fbc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-bench
 
 signoff-early: $(PLACED_DEF)
 	signoff run signoff/fbc.toml --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out build/signoff/ci-early
 
-# The own checks run whatever the verdict, and either failing fails the target.
+# The own checks run whatever the verdict, and either failing fails the target. A release run
+# adds the release bars, under which nothing may be open.
+SIGNOFF_ARGS ?=
+
 signoff: eco views picture
-	signoff run signoff/fbc.toml -j $(SIGNOFF_JOBS); verdict=$$?; \
+	signoff run signoff/fbc.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS); verdict=$$?; \
 	  $(MAKE) --no-print-directory -k checks; checks=$$?; \
 	  exit $$(( verdict || checks ))
+
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release
 
 # Continuous integration, as .ci/run calls it
 ci:
