@@ -162,7 +162,8 @@ stays open until its covering run has passed and the row is marked closed.
      - Already handled. The committed set stays in the APB domain, and after a core reset the APB
        side offers it again before the core accepts a block.
      - ``test=core_reset`` (the set is taken, then only another data base is written to the
-       shadow set, then three core resets; each time the case comes out at set A)
+       shadow set, then three core resets; each time the case comes out at set A. A fourth reset
+       with a new set committed while the core is held in reset comes out at the new set)
      - closed, bench
    * - R16
      - A frame that keeps the bases and redraws only some blocks writes its palette record over

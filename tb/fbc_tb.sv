@@ -295,17 +295,21 @@ module fbc_tb;
     apb.write(REG_CTRL, {31'd0, value});
   endtask
 
-  task automatic write_bases(input int frame);
+  task automatic write_base_set(input logic [119:0] bases);
     logic [39:0] data_base;
     logic [39:0] meta_base;
     logic [39:0] palette_base;
-    {palette_base, meta_base, data_base} = frame_bases[frame];
+    {palette_base, meta_base, data_base} = bases;
     apb.write(REG_DATA_BASE_LO, data_base[31:0]);
     apb.write(REG_DATA_BASE_HI, {24'd0, data_base[39:32]});
     apb.write(REG_META_BASE_LO, meta_base[31:0]);
     apb.write(REG_META_BASE_HI, {24'd0, meta_base[39:32]});
     apb.write(REG_PALETTE_BASE_LO, palette_base[31:0]);
     apb.write(REG_PALETTE_BASE_HI, {24'd0, palette_base[39:32]});
+  endtask
+
+  task automatic write_bases(input int frame);
+    write_base_set(frame_bases[frame]);
   endtask
 
   task automatic commit();
@@ -340,6 +344,17 @@ module fbc_tb;
     for (int tries = 0; !status[STATUS_IDLE]; tries++) begin
       if (tries > 400) fail("STATUS.idle never rose");
       read_status(status);
+    end
+  endtask
+
+  // A core-side read that ends with an error shows that the APB side sees the core in reset
+  task automatic wait_core_down();
+    logic [31:0] status;
+    logic        error;
+    apb.access(1'b0, REG_STATUS, 32'd0, status, error);
+    for (int tries = 0; error !== 1'b1; tries++) begin
+      if (tries > 8) fail("STATUS reads never ended with an error in core reset");
+      apb.access(1'b0, REG_STATUS, 32'd0, status, error);
     end
   endtask
 
@@ -499,9 +514,12 @@ module fbc_tb;
     $display("%0t: %0d STATUS reads during frame-end stalls", $realtime, frame_end_reads);
   endtask
 
-  // Core reset alone: mid-traffic, after a clean stop, and through read returns
+  // Core reset alone: mid-traffic, after a clean stop, with new bases
+  // committed in reset, and through read returns
   task automatic test_core_reset();
-    logic [39:0] data_base;
+    logic [39:0]  data_base;
+    logic [119:0] pending_set;
+    logic [119:0] reset_set;
     load_case("small");
     stream.gap_percent = 10;
     fabric.aw_stall_percent = 20;
@@ -550,6 +568,33 @@ module fbc_tb;
     wait_idle();
     check_counts(stream.blocks, 1);
     apb.expect_read(REG_STATUS, 32'h1, 32'h3d, "STATUS after the small case");
+
+    // New bases committed in reset over a commit still pending. The pending
+    // set, the new set and the set in use differ in every register, so a write
+    // that uses any register of the wrong set fails its compare.
+    pending_set = ~frame_bases[0] & {40'hff_ffff_ff00, 40'hff_ffff_fff8, 40'hff_ffff_ff00};
+    reset_set = frame_bases[0] ^ {40'h5a_a55a_a500, 40'h5a_a55a_a5a8, 40'h5a_a55a_a500};
+    set_enable(1'b0);
+    wait_idle();
+    write_base_set(pending_set);
+    commit();
+    check_commit_pending();
+
+    // Commit in reset, once the APB side sees the core down
+    assert_core_reset();
+    wait_core_down();
+    write_base_set(reset_set);
+    commit();
+    apb.expect_read(REG_CTRL, 32'h2, 32'h3, "CTRL after a commit in core reset");
+    fabric.rebase(frame_bases[0], reset_set);
+    set_enable(1'b1);
+    release_core_reset();
+    $display("%0t: bases %h committed in core reset", $realtime, reset_set);
+
+    wait_complete();
+    wait_idle();
+    check_counts(stream.blocks, 1);
+    apb.expect_read(REG_CTRL, 32'h1, 32'hffff_ffff, "CTRL after the new set was taken");
     if (core_reset_cycles < 30) fail("too few cycles checked in core reset");
     if (display.returns_out < 100) fail("too few read returns checked");
   endtask
