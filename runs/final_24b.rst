@@ -81,6 +81,26 @@ figure of 17.000 is the specification's incompressible rate. The workload change
 in the functional mode is worst in the collector, on a path that the repairs size differently
 from run to run (skew_closed).
 
+Release run
+-----------
+
+After the bench gained the commit in core reset, the committed tree was cloned into an empty
+folder with an empty build folder and ``make release`` was run there (28 minutes 44 seconds: the
+flow at 4 threads, then the whole sign-off with ``--release`` at ``-j 10`` and the own checks). The
+flow's ECO round printed the same figures as above, and sign-off gave the same slack, skew, power,
+IR and cell figures. The record check compared the 19 figures of ``runs/signoff.csv`` and passed.
+The lock check had nothing to compare in that folder and was not applicable; it passes in the
+project's own checkout. Every own check passed, with ``check-entries`` among them.
+
+::
+
+  PASS  coverage     3 of 3 items passed
+        pass lines: 100 % (at least 90), 943 of 943 covered
+        pass branches: 99.769 % (at least 90), 431 of 432 covered; not rtl/fbc_collector.sv:92 (cond_then)
+  PASS  mutants      2 of 2 items passed
+  PASS  record       19 of 19 items passed
+  SIGNOFF PASS fbc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
 What was not checked: the DRC deck ran on 36 of the die's 150 windows, as sign-off samples them,
 and 30,000 markers lie in 17 rules that stock blocks break too, which sign-off does not judge. The
 register-file figures rest on typical-only views and are estimates, and sign-off counts each
