@@ -1,0 +1,19 @@
+# Layout tool's own routing and repair commands, under the names that the flow's scripts call
+
+# Routing layers that the router and the repairs keep to for the named nets
+proc keep_nets_on_layers {layers names} {
+  set_net_routing -layers $layers $names
+}
+
+# Nets that leave the layers kept for them, by global routes where there are no wires yet
+proc report_kept_layers {} {
+  report_net_routing -violators
+}
+
+# Repair of timing and limits on the routed design, in rounds that each extract, repair and route
+# again. Returns the router's violations left.
+proc repair_routed {extract_args hold_margin hold_buffer_percent design_args} {
+  repair_routed_timing -rounds 3 -extract_args $extract_args -hold_margin $hold_margin \
+    -hold_args [list -max_buffer_percent $hold_buffer_percent] -design_args $design_args
+  finish_route
+}
