@@ -6,9 +6,9 @@ export TMPDIR := /tmp
 .PHONY: all
 all: final
 
+include tools/pnr.mk
 include flow/flow.mk
 include tools/synth.mk
-include tools/pnr.mk
 include tools/sim.mk
 include scripts/check_grade.mk
 include scripts/checks.mk

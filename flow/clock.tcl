@@ -1,6 +1,7 @@
 # Clock tree queries and rules shared by the tree, repair and routing stages
 
 source [file join [file dirname [info script]] query.tcl]
+source $::env(PNR_HOOKS)
 
 # Clock cells whose input belongs to the tree: buffers, inverters, delay cells and clock gates
 proc is_tree_input {iterm} {
@@ -56,7 +57,7 @@ proc apply_trunk_rules {} {
   foreach net $trunk {
     assign_ndr -ndr clock_trunk -net [$net getName]
   }
-  set_net_routing -layers M6-M7 [lmap net $trunk {$net getName}]
+  keep_nets_on_layers M6-M7 [lmap net $trunk {$net getName}]
   puts "Clock trunk: [llength $trunk] nets on M6 and M7 at double spacing"
   return $trunk
 }

@@ -44,9 +44,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $limit_faults > 0 || $router_faults >
   remove_fillers
   set_routing_layers -signal M2-M7 -clock M6-M7
   apply_trunk_rules
-  repair_routed_timing -rounds 3 -extract_args $extract_args -hold_margin 2 \
-    -hold_args [list -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)]
-  if {[finish_route] > 0} {
+  if {[repair_routed $extract_args 2 $::env(HOLD_BUFFER_PERCENT) {}] > 0} {
     puts "ECO: router violations remain"
   }
   filler_placement $::env(FILL_CELLS)

@@ -1,2 +1,3 @@
 # Trunk nets that leave M6 and M7, by their global or detailed routes
-report_net_routing -violators
+source $::env(PNR_HOOKS)
+report_kept_layers
