@@ -17,3 +17,20 @@ proc repair_routed {extract_args hold_margin hold_buffer_percent design_args} {
     -hold_args [list -max_buffer_percent $hold_buffer_percent] -design_args $design_args
   finish_route
 }
+
+# Extraction that also annotates the timer, as the ECO's slack and limit counts need
+proc extract_for_timing {args} {
+  extract_parasitics -for_timing {*}$args
+}
+
+# Violations that the router's own check finds on the routed design
+proc router_violations {} {
+  utl::teeStringBegin
+  detailed_route -check_only
+  set text [utl::teeStringEnd]
+  set counts [regexp -all -inline {Number of violations = ([0-9]+)} $text]
+  if {[llength $counts] == 0} {
+    error "the router's check gave no count of violations"
+  }
+  lindex $counts end
+}
