@@ -59,12 +59,10 @@ export SLEW_MARGIN = 20
 export SCAN_CHAINS = 16
 
 # Clock tree and repair
-# LVT buffers only. The builder keeps about 33 ps of the skew limit back for routing, so the
-# limit is set above the 40 ps target to leave it room to balance. It aims the slew at leaf
-# nets well under the 50 ps limit, because it leaves some leaf nets over its aim.
-# The trunk rules are given by the hook after the tree, so the builder adds none of its own.
+# LVT buffers only. The trunk rules are given by the hook after the tree, so the builder adds
+# none of its own. Its skew and slew aims are among the tools' settings.
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
-export CTS_ARGS = -apply_ndr none -no_inverters -max_skew 42 -max_slew 30 \
+export CTS_ARGS = -apply_ndr none $(PNR_CTS_ARGS) \
   -sink_clustering_size 24 -sink_clustering_max_diameter 25 -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -18,20 +18,9 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
-proc router_violations {} {
-  utl::teeStringBegin
-  detailed_route -check_only
-  set text [utl::teeStringEnd]
-  set counts [regexp -all -inline {Number of violations = ([0-9]+)} $text]
-  if {[llength $counts] == 0} {
-    error "the router's check gave no count of violations"
-  }
-  lindex $counts end
-}
-
 # What the flow left
 set extract_args [list -ext_model_file $platform/rcx_patterns.rules]
-extract_parasitics -for_timing {*}$extract_args
+extract_for_timing {*}$extract_args
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 set limit_faults [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
@@ -49,7 +38,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $limit_faults > 0 || $router_faults >
   }
   filler_placement $::env(FILL_CELLS)
   global_connect
-  extract_parasitics -for_timing {*}$extract_args
+  extract_for_timing {*}$extract_args
   set setup_slack [sta::worst_slack -max]
   set hold_slack [sta::worst_slack -min]
   set limit_faults [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]

@@ -14,7 +14,7 @@ FLOW_FLOORPLAN_FILES = $(FLOW_NETLIST) $(wildcard constraints/*.sdc constraints/
   flow/fbc_flow.sdc flow/outline.tcl flow/pins.tcl flow/floorplan.tcl flow/query.tcl \
   flow/scan.tcl flow/post_floorplan.tcl flow/pdn.tcl
 FLOW_PLACE_FILES = flow/post_global_place.tcl flow/placement_checks.tcl
-FLOW_CTS_FILES = flow/pre_cts.tcl flow/post_cts.tcl flow/clock.tcl $(PNR_HOOKS)
+FLOW_CTS_FILES = flow/pre_cts.tcl flow/post_cts.tcl flow/clock.tcl $(PNR_HOOKS) $(PNR_SETTINGS)
 FLOW_ROUTE_FILES = flow/pre_global_route.tcl flow/post_route_report.tcl flow/clock.tcl $(PNR_HOOKS)
 FLOW_FINAL_FILES = flow/pre_final_report.tcl
 
