@@ -109,7 +109,7 @@ $(VIEWS_DIR)/model_sdc/fbc_func.sdc: $(wildcard constraints/*.sdc constraints/*.
 FLOW_VIEWS_FILES = flow/views.tcl flow/query.tcl
 $(eval $(call flow_stamp,views,eco,VIEWS,Views))
 
-$(VIEWS_DIR)/fbc_%.lib: $(FLOW_STAMPS)/views.sha256 $(ECO_RESULTS)/6_final.odb $(VIEWS_DIR)/model_sdc/fbc_func.sdc
+$(VIEWS_DIR)/fbc_%.lib: $(ECO_RESULTS)/6_final.odb $(VIEWS_DIR)/model_sdc/fbc_func.sdc $(FLOW_STAMPS)/views.sha256
 	@mkdir -p $(@D)
 	PLATFORM_DIR=$(VIEWS_KIT) VIEW_CORNER=$* VIEW_DIR=$(abspath $(@D)) VIEW_DATABASE=$< \
 	  VIEW_LIBERTY="$(call views_liberty,$(shell echo $* | tr a-z A-Z))" \
@@ -138,7 +138,7 @@ flow_setting = $(shell $(FLOW_MAKE) print-$(1) | sed -n 's/^$(1): //p')
 FLOW_ECO_FILES = flow/eco.tcl flow/clock.tcl flow/query.tcl $(PNR_HOOKS)
 $(eval $(call flow_stamp,eco,final,ECO,ECO))
 
-$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_STAMPS)/eco.sha256 $(FLOW_RESULTS)/6_final.odb
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_STAMPS)/eco.sha256
 	@mkdir -p $(@D)
 	PLATFORM_DIR=$(VIEWS_KIT) ECO_DATABASE=$< ECO_OUTPUT=$@.part \
 	  ECO_SLOW_LIBERTY="$(call views_liberty,SS)" ECO_FAST_LIBERTY="$(call views_liberty,FF)" \
