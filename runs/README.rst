@@ -136,6 +136,17 @@ something is beside this table.
      - 46,003 placed
      - 6,410 cells, 1,319 macros
 
+   * - `slew_margin_trial`_
+     - as final_24b, ECO slew repair with a 10% margin (not taken)
+     - ECO round, sign-off parasitics, electrical, slack, clocks
+     - +24.3
+     - 0
+     - +4.1
+     - none left after detailed routing
+     - not run
+     - not read
+     - not read
+
 .. _trial_synthesis: trial_synthesis.rst
 .. _first_placement: first_placement.rst
 .. _cell_choice: cell_choice.rst
@@ -146,3 +157,4 @@ something is beside this table.
 .. _skew_trial: skew_trial.rst
 .. _skew_closed: skew_closed.rst
 .. _final_24b: final_24b.rst
+.. _slew_margin_trial: slew_margin_trial.rst
