@@ -83,7 +83,7 @@ stays open until its covering run has passed and the row is marked closed.
        straps are sized for about 18 W/mm2 inside the macros.
      - Sign-off check ``ir`` on the final layout, and the pitch derivation in the specification,
        section "Power grid"
-     - closed, sign-off ir in final_24 (0.84% and 1.07%)
+     - closed, sign-off ir in final_24b (1.00% and 1.07%)
    * - R8
      - A clock-to-output of 50 ps is faster than any SS scan flop (about 85 ps for an LVT one),
        and skew and clock-path derate were left out, so 810 ps of logic becomes about 715 ps.

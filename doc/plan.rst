@@ -883,7 +883,7 @@ every register file and crosses each macro three to six times per net on M8, and
 straps went from 0.312 to 0.408 um. The full-crossing M5-to-M8 stacks under a 1.6 um M8 strap
 left M6 fillers 1.536 um tall, over the 0.64 um that horizontal M6 allows, so the stacks are
 capped at seven cut rows. For the measured power and IR drop of the final block, see
-runs/final_24. Since the SRAM views are typical only, these figures are estimates.
+runs/final_24b. Since the SRAM views are typical only, these figures are estimates.
 
 Size
 ====
