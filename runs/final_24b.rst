@@ -92,6 +92,11 @@ IR and cell figures. The record check compared the 19 figures of ``runs/signoff.
 The lock check had nothing to compare in that folder and was not applicable; it passes in the
 project's own checkout. Every own check passed, with ``check-entries`` among them.
 
+The layout tool's own commands and options then moved from the flow's scripts and settings into
+the tools' hooks, with no change of command or option. The flow from an empty build folder wrote
+the same routed database and the same final DEF, byte for byte, and a second release run in a
+fresh clone of that tree (29 minutes 48 seconds) gave the same verdict, figures and own checks.
+
 ::
 
   PASS  coverage     3 of 3 items passed
