@@ -150,7 +150,8 @@ stays open until its covering run has passed and the row is marked closed.
        changes, a commit while one is pending is ignored, and the committed set has no reset, so
        it stays whole while the core can take it. An APB reset withdraws the pending commit.
      - ``test=commit``: shadow writes of each register alone right before the frame start,
-       writes of all six back to back across it, and an APB reset at seven offsets around it;
+       writes of all six back to back across it, an APB reset at seven offsets around it, and
+       the CTRL.commit write itself from 12 cycles before the frame start to 20 after it;
        every frame must land at one whole set, the committed one at the earliest offset and the
        previous one at the latest
      - closed, bench

@@ -180,6 +180,8 @@ module fbc_tb;
   int           apb_reset_cycles = 0;
   int           frame_end_w_hold = 0;
 
+  localparam real APB_PERIOD_NS = 10.0;
+
   task automatic fail(input string message);
     $display("%0t: %s", $realtime, message);
     $display("  stream %0d of %0d beats, AW %0d of %0d, W %0d of %0d, B %0d", stream.accepted, stream.beats,
@@ -666,6 +668,7 @@ module fbc_tb;
   localparam int SHADOW_STEPS = 7;
   localparam int BACK_TO_BACK_STEPS = 6;
   localparam int APB_RESET_STEPS = 7;
+  localparam int RACE_STEPS = 16;
 
   task automatic write_base_register(input int frame, input int register);
     logic [39:0] base;
@@ -703,13 +706,15 @@ module fbc_tb;
     int           release_delays [0:BACK_TO_BACK_STEPS-1];
     int           release_cycles [0:APB_RESET_STEPS-1];
     int           chosen [0:APB_RESET_STEPS-1];
+    int           commit_offsets [0:RACE_STEPS-1];
+    int           race_chosen [0:RACE_STEPS-1];
     real          release_lead;
     realtime      reset_time;
     realtime      release_time;
     logic [119:0] previous_set;
     string        which;
     load_case("commits");
-    if (stream.frames < 1 + SHADOW_STEPS + BACK_TO_BACK_STEPS + APB_RESET_STEPS)
+    if (stream.frames < 1 + SHADOW_STEPS + BACK_TO_BACK_STEPS + APB_RESET_STEPS + 2 * RACE_STEPS)
       fail("commits needs more frames");
     display.valid_percent = 20;
     power_on();
@@ -814,11 +819,84 @@ module fbc_tb;
       if (chosen[step] == 0) previous_set = frame_bases[frame];
       frame++;
     end
+    if (chosen[0] != 0 || chosen[APB_RESET_STEPS - 1] != 1)
+      fail("the earliest frame start must take the committed set and the latest the previous one");
+
+    // A commit loaded from 12 core cycles before the stream is released to 20
+    // after it, with the whole set already in the shadow registers. Frames now
+    // come in pairs that share a set, and the second frame of a pair has no
+    // commit of its own, so it must take a commit that the first one missed.
+    commit_offsets = '{-12, -8, -6, -5, -4, -3, -2, -1, 0, 1, 2, 3, 4, 6, 10, 20};
+    for (int step = 0; step < RACE_STEPS; step++) begin
+      realtime anchor;
+      realtime commit_time;
+      longint  release_cycle;
+      int      taken_after;
+      real     commit_lead;
+
+      // The core must take the first beat at once, so wait out the frame end
+      wait_accepted(stream.frame_first[frame]);
+      wait_idle();
+      apb.expect_read(REG_CTRL, 32'h1, 32'hffff_ffff, "CTRL before a commit at the frame start");
+      write_bases(frame);
+      fabric.expect_either(first_burst(frame), last_burst(frame), frame_bases[frame], previous_set);
+
+      // CTRL takes no wait state, so the commit loads at the third APB edge from the anchor
+      @(posedge apb_clk);
+      anchor = $realtime;
+      #(apb.DRIVE_DELAY_NS);
+      fork
+        begin
+          commit();
+          commit_time = $realtime - apb.DRIVE_DELAY_NS;
+        end
+        begin
+          realtime release_wait;
+          release_wait = anchor + 3.0 * APB_PERIOD_NS - commit_offsets[step] * period_ns - $realtime;
+          if (release_wait < 0) fail("the commit sweep needs a shorter core_clk period");
+          #(release_wait);
+          @(negedge core_clk);
+          release_frame(frame);
+          release_time = $realtime;
+          release_cycle = stream.cycle;
+        end
+      join
+      if (commit_time - anchor > 3.0 * APB_PERIOD_NS + 0.001)
+        fail($sformatf("CTRL write at %0t took a wait state", commit_time));
+      wait_accepted(stream.frame_first[frame] + 1);
+      taken_after = int'(stream.accept_cycle[stream.frame_first[frame]] - release_cycle);
+      if (taken_after != 2)
+        fail($sformatf("first beat of frame %0d taken %0d cycles after the release, expected 2", frame,
+                       taken_after));
+
+      // Set chosen by the palette record, then the pending mark
+      while (fabric.chosen_other < 0) @(posedge core_clk);
+      race_chosen[step] = fabric.chosen_other;
+      commit_lead = (commit_time - release_time) / period_ns;
+      which = race_chosen[step] != 0 ? "previous" : "new";
+      $display("%0t: frame %0d, commit at %0.2f core cycles from the release and %0.2f from the first beat, %s",
+               $realtime, frame, commit_lead, commit_lead - (real'(taken_after) - 0.5),
+               {"written at the ", which, " set"});
+      repeat (4) @(posedge apb_clk);
+      if (race_chosen[step] != 0)
+        apb.expect_read(REG_CTRL, 32'h3, 32'hffff_ffff, "CTRL.commit after a frame that kept the set before");
+      else
+        apb.expect_read(REG_CTRL, 32'h1, 32'hffff_ffff, "CTRL.commit after a frame that took the new set");
+
+      // Second frame of the pair, at the new set either way
+      release_frame(frame + 1);
+      while (fabric.aw_count <= first_burst(frame + 1)) @(posedge core_clk);
+      repeat (4) @(posedge apb_clk);
+      apb.expect_read(REG_CTRL, 32'h1, 32'hffff_ffff, "CTRL.commit after the second frame of a pair started");
+      previous_set = frame_bases[frame + 1];
+      frame += 2;
+    end
+    if (race_chosen[0] != 0 || race_chosen[RACE_STEPS - 1] != 1)
+      fail("the earliest commit must give the new set and the latest the previous one");
+
     wait_complete();
     wait_idle();
     check_counts(stream.blocks, stream.frames);
-    if (chosen[0] != 0 || chosen[APB_RESET_STEPS - 1] != 1)
-      fail("the earliest frame start must take the committed set and the latest the previous one");
     if (apb_reset_cycles < 4 * APB_RESET_STEPS) fail("too few cycles checked in APB reset");
   endtask
 
@@ -1032,7 +1110,7 @@ module fbc_tb;
       forever #(period_ns / 2.0) core_clk = ~core_clk;
       begin
         #(3.37 + 0.11 * (seed % 7));
-        forever #5.0 apb_clk = ~apb_clk;
+        forever #(APB_PERIOD_NS / 2.0) apb_clk = ~apb_clk;
       end
     join_none
 

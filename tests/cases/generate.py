@@ -337,26 +337,35 @@ def halves_of(bases):
 
 
 COMMIT_FRAMES = 21
+COMMIT_PAIRS = 16
 
 
+def differs(bases, other):
+    return all(a != b for a, b in zip(halves_of(bases), halves_of(other)))
+
+
+# Frames from COMMIT_FRAMES on come in pairs that share a set. When a pair's commit comes late
+# the bench can find any earlier set still in use, so a pair's set differs from all of them.
 def commits():
     rng = random.Random(707)
-    case = Case("commits", "Short frames whose base sets differ from the last in every register.")
+    case = Case("commits", "Short frames for base commits around frame starts.")
     flat = fbc.pack_pixel(0x18, 0x60, 0xA8, 0xFF)
-    previous = None
-    for frame in range(COMMIT_FRAMES):
-        while True:
-            bases = fbc.Bases(palette_base=rng.getrandbits(32) << 8,
-                              meta_base=rng.getrandbits(37) << 3,
-                              data_base=rng.getrandbits(32) << 8)
-            if previous is None or all(a != b for a, b in zip(halves_of(bases),
-                                                              halves_of(previous))):
-                break
+    sets = []
+    for frame in range(COMMIT_FRAMES + 2 * COMMIT_PAIRS):
+        paired = frame >= COMMIT_FRAMES
+        if not paired or (frame - COMMIT_FRAMES) % 2 == 0:
+            while True:
+                bases = fbc.Bases(palette_base=rng.getrandbits(32) << 8,
+                                  meta_base=rng.getrandbits(37) << 3,
+                                  data_base=rng.getrandbits(32) << 8)
+                earlier = sets if paired else sets[-1:]
+                if all(differs(bases, other) for other in earlier):
+                    break
+            sets.append(bases)
         indices = rng.sample(range(1 << 24), 3)
         blocks = [gradient(rng, 4), noise(rng), solid(flat)]
         rng.shuffle(blocks)
-        case.add_frame(list(zip(indices, blocks)), bases)
-        previous = bases
+        case.add_frame(list(zip(indices, blocks)), sets[-1])
     return case
 
 
@@ -553,10 +562,17 @@ def check_coverage(case, result):
         require(misses > ENTRIES and overwrites and replacements, case,
                 "frame 2 must overflow the collector")
     elif case.name == "commits":
-        require(len(case.frames) >= COMMIT_FRAMES, case, f"{COMMIT_FRAMES} frames needed")
-        require(all(a != b for before, after in zip(case.bases, case.bases[1:])
-                    for a, b in zip(halves_of(before), halves_of(after))), case,
+        single = case.bases[:COMMIT_FRAMES]
+        paired = case.bases[COMMIT_FRAMES:]
+        require(len(paired) == 2 * COMMIT_PAIRS, case,
+                f"{COMMIT_FRAMES + 2 * COMMIT_PAIRS} frames needed")
+        require(all(differs(before, after) for before, after in zip(single, single[1:])), case,
                 "every base register must change between frames")
+        require(all(paired[2 * n] == paired[2 * n + 1] for n in range(COMMIT_PAIRS)), case,
+                "the second frame of a pair must keep the set of the first")
+        require(all(differs(paired[2 * n], other) for n in range(COMMIT_PAIRS)
+                    for other in case.bases[:COMMIT_FRAMES + 2 * n]), case,
+                "the set of a pair must differ from every set before it")
         require({b.meta_base >> 3 & 1 for b in case.bases} == {0, 1}, case,
                 "metadata bases need bit 3 both clear and set")
         require(all(codings[name] for name in codings), case, f"codings {codings}")
@@ -592,8 +608,9 @@ def readme(cases):
         "============",
         "",
         "Each folder holds one vector set for the testbench. The stimulus starts from a core "
-        "reset and every frame ends on a block with the frame-end bit. The bench commits "
-        "frame *f*'s bases before frame *f* starts, and compares every write with "
+        "reset and every frame ends on a block with the frame-end bit. Unless a case says "
+        "otherwise, the bench commits frame *f*'s bases before frame *f* starts, and it "
+        "compares every write with "
         f"``writes.hex`` in order. The palette has {ENTRIES} entries. Regenerate with "
         "``python3 tests/cases/generate.py`` and check the committed files with "
         "``--check``.",
@@ -676,13 +693,19 @@ def readme(cases):
             "own bases. The bench commits frame *f+1*'s bases while frame *f* runs.",
         ],
         "commits": [
-            f"The case has {COMMIT_FRAMES} frames of three blocks (a gradient, noise and a "
-            "solid colour, which is palette coded with no payload from frame 1 on) at random "
-            "indices. Each "
-            "frame's bases differ from the frame before in all six base registers, so a frame "
-            "that starts with any register of the wrong set is written elsewhere. The bench "
-            "uses it for shadow writes, back-to-back writes and APB resets at the moment a "
-            "frame takes its committed set.",
+            f"The case has {COMMIT_FRAMES + 2 * COMMIT_PAIRS} frames of three blocks (a "
+            "gradient, noise and a solid colour, which is palette coded with no payload from "
+            f"frame 1 on) at random indices. In the first {COMMIT_FRAMES} frames each frame's "
+            "bases differ from the frame before in all six base registers, so a frame that "
+            "starts with any register of the wrong set is written elsewhere. The bench uses "
+            "them for shadow writes, back-to-back writes and APB resets at the moment a frame "
+            "takes its committed set.",
+            "",
+            f"The other {2 * COMMIT_PAIRS} frames come in pairs, and the second frame of a pair "
+            "keeps the bases of the first. Each pair's set differs in every register from all "
+            "sets before it. The bench writes the commit of a pair's set around the first "
+            "frame's start, and the second frame is then written at that set whichever frame "
+            "took it.",
         ],
         "small": [
             "One frame of six blocks (indices 0x10 to 0x15): a solid colour, a gradient, "
