@@ -96,6 +96,9 @@ The layout tool's own commands and options then moved from the flow's scripts an
 the tools' hooks, with no change of command or option. The flow from an empty build folder wrote
 the same routed database and the same final DEF, byte for byte, and a second release run in a
 fresh clone of that tree (29 minutes 48 seconds) gave the same verdict, figures and own checks.
+A third release run, after the bench gained the commit sweep across a frame's first beat, gave
+the same DEF, verdict and figures, with 943 of 943 lines and 431 of 432 branches covered and the
+same mutant counts (42 minutes 53 seconds, beside a CI run in another clone).
 
 ::
 
