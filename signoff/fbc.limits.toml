@@ -83,3 +83,8 @@ max = 16.0
 [[goal]]
 figure = "bench_raw_block_cycles"
 max = 17.0
+
+# Outline fixed at RTL freeze: 148.176 x 92.610 um, 1.6:1 at 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 13723
