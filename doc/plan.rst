@@ -767,6 +767,101 @@ such a wire back to the least width and drops the extra spacing with it. The tru
 therefore a spacing rule alone. It is given to the trunk nets, with their layer range, once the
 tree is built and again before global routing.
 
+Pieces below M6
+---------------
+
+A trunk net reaches each cell pin, which is on M1, through a stack of single-cut vias from V1 to
+V5. The stack cannot stand straight, because every layer keeps its own grid: the pins follow the
+0.054 um site pitch, the M3 tracks 0.036 um, M4 and M5 0.048 um and M6 0.064 um. On each of M2 to
+M5 the router therefore runs a short step along the layer from the via below to a track of the
+layer above, and where the metal of a layer is under the least area it adds a patch.
+
+``make check-trunk`` joins the pieces of each trunk net below M6 into stacks where they touch. A
+stack must land on a pin shape of a cell that the net connects and reach M6 through V5, and it
+may hold only these pieces:
+
+- via pads, the metal of a single-cut via on each side of its cut;
+- access steps, which run along the layer from the via below to the via above and pass no track
+  of the layer above;
+- patches no longer along the layer than the least area needs at the least width, and no wider
+  than that width.
+
+Every other piece below M6 is a wire and fails the check, whatever its length, and so does any
+trunk wire or via above M7. The tolerances come from the PDK as follows (lengths in um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 13 15 13 17 17 15
+
+   * - Layer
+     - Least width
+     - Least area (um2)
+     - Longest patch
+     - Longest via pad
+     - Tracks above, pitch
+     - Longest step
+   * - M1
+     - 0.018
+     - 0.000666
+     - 0.037
+     - 0.022 (V1)
+     - none
+     - no step, the pin
+   * - M2
+     - 0.018
+     - 0.000666
+     - 0.037
+     - 0.028 (V1, V2)
+     - M3, 0.036
+     - 0.036
+   * - M3
+     - 0.018
+     - 0.000666
+     - 0.037
+     - 0.034 (V3)
+     - M4, 0.048
+     - 0.048
+   * - M4
+     - 0.024
+     - 0.002
+     - 0.084
+     - 0.046 (V4)
+     - M5, 0.048
+     - 0.048
+   * - M5
+     - 0.024
+     - 0.002
+     - 0.084
+     - 0.054 (V5)
+     - M6, 0.064
+     - 0.064
+
+A patch that meets the least area is longest when it carries the whole area alone at the least
+width, so its limit is the area divided by the width, rounded up to the 1 nm grid (0.002 / 0.024
+= 0.0834, so 0.084 um on M4 and M5). The widths and areas are the WIDTH and AREA of each layer in
+the PDK's technology LEF, which the router obeys. They are stricter than the ASAP7 Design Rule
+Manual, whose rule M1.A.1 asks for 504 nm2 on M1 to M3 and whose M4 and M5 rules give only a
+least length of 44 nm (M4.W.5), so the LEF figures bound the patches.
+
+A via pad is the cut with its enclosure at both ends, as the fixed vias of the technology LEF
+draw them. The cuts of V1 and V2 are 0.018 um square with 5 nm of M2 or M3 at each end (rules
+V1.M2.EN.2 and V2.M2.EN.1 of the manual's section 3.13). V3 is 0.018 by 0.024 um, with 5 nm of M3
+(V3.M3.EN.1) and 11 nm of M4 (V3.M4.EN.2). V4 and V5 are 0.024 um wide, V5 0.032 um long, with
+11 nm on both metals (V4.M4.EN.1 and V4.M5.EN.2 in section 3.15, which the manual applies to V5
+as well). The check takes the pads as the via defines them and refuses a via with more than one
+cut.
+
+An access step ends at a via that stands on a track of the layer above, and those tracks cross
+the layer on which the step runs. The nearest such track is at most half a pitch from the via
+below. The router takes the one on the other side when the nearer one is in use, so a step is at
+most one pitch long. A piece that passes a track of the layer above runs along its own track
+beyond a place where the stack could have gone up, so it counts as a wire. The check reads the
+tracks from the DEF: M3 every 0.036 um from 0.009 um, M4 and M5 every 0.048 um from 0.012 um, and
+M6 every 0.064 um from 0.016 um. For example, a stack whose V3 lands at x = 56.133 um has M5
+tracks at 56.124 and 56.172 um. A step on M4 to either of them is accepted, but the 0.249 um run
+to 55.884 um passes five M5 tracks and fails. The pieces found on the final layout are counted in
+runs/trunk_pieces.
+
 Building the tree
 -----------------
 
