@@ -8,6 +8,7 @@ all: final
 
 include tools/pnr.mk
 include flow/flow.mk
+include flow/handoff.mk
 include tools/synth.mk
 include tools/sim.mk
 include scripts/check_grade.mk
@@ -36,9 +37,9 @@ signoff-early: $(PLACED_DEF)
 # adds the release bars, under which nothing may be open.
 SIGNOFF_ARGS ?=
 
-signoff: eco views picture
+signoff: eco views handoff picture
 	signoff run signoff/fbc.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS); verdict=$$?; \
-	  $(MAKE) --no-print-directory -k checks; checks=$$?; \
+	  $(MAKE) --no-print-directory -k checks check-handoff; checks=$$?; \
 	  exit $$(( verdict || checks ))
 
 release:

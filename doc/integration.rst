@@ -188,3 +188,209 @@ Test
 The 16 scan chains shift at 100 MHz with ``scan_en`` and ``test_mode`` high. Chain 15 holds the APB
 domain and shifts on ``apb_clk``, and chains 0 to 14 shift on ``core_clk``. In functional use
 ``scan_en`` and ``test_mode`` are tied low.
+
+Hand-off views
+==============
+
+``make handoff`` collects everything that chip integration receives in ``build/handoff``. It
+starts from the routed block after its ECO round, takes the views that ``make views`` writes,
+and adds the standalone constraints and the timing reports. SS is 0.63 V and 100 C, TT 0.70 V
+and 25 C, FF 0.77 V and 0 C.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 12 10 14
+
+   * - File
+     - Contents
+     - Made by
+     - Corner
+     - Mode
+   * - ``fbc.odb``
+     - Routed database after the ECO round, in the layout tool's own format
+     - ``make eco``
+     - all
+     - all
+   * - ``fbc.def``
+     - The same layout as DEF, for tools that cannot read that database
+     - ``make eco``
+     - all
+     - all
+   * - ``fbc.gds``
+     - Merged layout
+     - ``make eco``
+     - all
+     - all
+   * - ``fbc.lef``
+     - Abstract with the outline, the pins and the blocked layers
+     - ``make views``
+     - all
+     - all
+   * - ``fbc.v``
+     - Gate netlist without the physical-only cells (fill, taps, decaps)
+     - ``make views``
+     - all
+     - all
+   * - ``fbc_pins.txt``
+     - Pin order as placed: edge, layer, pin and position along the edge in um
+     - ``make views``
+     - all
+     - all
+   * - ``fbc_ss.lib``, ``fbc_tt.lib``, ``fbc_ff.lib``
+     - Timing model of the block, one corner a file
+     - ``make views``
+     - each
+     - ``func``
+   * - ``fbc_ss.spef``, ``fbc_tt.spef``, ``fbc_ff.spef``
+     - Parasitics of the routed block
+     - ``make views``
+     - each
+     - all
+   * - ``sdc/fbc_MODE_CORNER.sdc``
+     - Standalone constraints of one mode at one corner
+     - ``make handoff``
+     - each
+     - each
+   * - ``grade.tcl``
+     - The grade set-up script, as the block's constraints source it
+     - ``make handoff``
+     - all
+     - all
+   * - ``reports/timing_MODE_CORNER.rpt``
+     - Timing of the routed block with the hand-off constraints and parasitics
+     - ``make handoff``
+     - SS, FF
+     - each
+   * - ``reports/timing_summary.txt``
+     - Worst slack, total negative slack and violating endpoints of each report
+     - ``make handoff``
+     - SS, FF
+     - each
+
+The PDK has one set of extraction rules, so the three parasitics files hold the same extraction.
+They come from the layout tool's extractor, while sign-off extracts its own with OpenROAD. The two
+differ a little, and on the hand-off parasitics the worst setup slack at SS reads a few picoseconds
+below sign-off's (runs/handoff_views). A parent that times the block flat on these parasitics
+therefore sees it slightly worse than sign-off does.
+
+Register files
+--------------
+
+The six register files have typical-only Liberty views, so every figure of a path that starts
+or ends at a register file is an estimate, in the timing reports as in sign-off. The constraints
+derate these macros by another 10% for that reason. No port path of the block passes through a
+register file, so the timing model's port arcs do not rest on these views. The model's
+``minimum_period`` does wherever a register-file path sets it.
+
+Standalone constraints
+----------------------
+
+The block's own constraints source sign-off's helper for the mean clock arrival and the grade
+script, which reads the names of the Liberty files in use. A parent's timer has neither, so each
+mode's constraints are handed over as the timer resolved them on the routed block, one file for
+each mode and corner. They differ between corners because the aging derate applies at SS only,
+and because the register nearest the mean clock arrival is chosen at each corner. Each file
+holds the clocks, set as propagated, the case analysis of the mode, the uncertainty, the grade's
+derates (those of the register files included), the slew limits, the drivers and loads of the
+block's own ports, the port delays and the exceptions. Times are in ps and loads in fF.
+
+Port delays are given against a register's clock pin (``-reference_pin``), the one whose clock
+arrival lies nearest the clock's mean arrival at its registers at that corner, so the budgets
+count from the mean clock arrival as the interface specification defines them. For example,
+``fbc_func_ss.sdc`` times the ``core_clk`` ports from ``u_mode_select.queue[3][8]$_DFFE_PP_/CLK``.
+The resolved files carry no comments. The reason for each exception stands in the block's own
+constraints. The drivers and loads are those that the interface specification assumes for the
+block alone, so a parent that times the block's netlist in place drops the ``set_driving_cell``
+and ``set_load`` lines, since its own cells drive and load the pins.
+
+Each file is read back by OpenSTA with the hand-off netlist, the hand-off parasitics, the PDK's
+Liberty and the register files' Liberty alone. It must read with no warning and give the worst
+setup and hold slack of the session that resolved it to within 1 ps, or ``make handoff`` fails.
+``make check-handoff`` compares the files at SS and FF with a sign-off run instead, on
+sign-off's own parasitics. OpenSTA's ``check_setup`` lists ``core_rst_n`` and ``apb_rst_n`` without
+an input delay. Both are asynchronous, and their paths are bounded by ``set_max_delay`` from the
+port instead.
+
+With the PDK's Liberty as shipped, OpenSTA passes no clock edge through an ICG cell whose SE pin is
+held at 1. In ``shift`` mode, where ``scan_en`` is held high, the scan inputs of 594 registers
+behind the clock gates are then left untimed. Sign-off removes the ``when`` condition from the ICG
+cells' clock arc to time them, and a parent that times ``shift`` mode in OpenSTA must do the same.
+The layout tool's timer, which writes the reports, times them as shipped.
+
+Timing model
+------------
+
+The Liberty model is written from the functional constraints without the port drivers, so that
+the parent's own drivers are not counted twice. It models the block from its pins:
+
+- The port budgets are not in it. An input's setup and hold arcs hold the block's own path from
+  the pin to its first register and that register's setup or hold time, less the clock's
+  insertion to that register, and the output arcs hold the insertion, the clock-to-output and the
+  path to the pin. The parent adds its own paths outside the block in their place.
+- The clock source latency is set to zero while the model is written, so every arc counts from
+  the block's clock pin and the parent's timer adds its own clock arrival at that pin. The
+  insertion of each clock is also given as ``min_clock_tree_path`` and ``max_clock_tree_path``
+  tables (``core_clk`` at SS from 130 ps to 172 ps with a sharp clock edge), against which the
+  parent's tree can balance.
+- The setup and hold arcs carry the grade's derates of that corner, with the data late and the
+  clock early for setup and the other way round for hold. The output arcs carry none, and the
+  parent's derates apply to them as to any cell's delay. The early output times stand in the
+  timing groups that have an ``sdf_cond``. The clock uncertainty is in neither, since the parent
+  sets its own.
+- ``minimum_period`` holds the shortest period at which the block's register-to-register paths
+  meet setup, uncertainty included (979.8 ps for ``core_clk`` at SS).
+- ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` have combinational arcs from ``apb_paddr``,
+  since the read data and the response are decoded from the address in the access cycle.
+
+For example, at SS with sharp edges, ``rr_in_data[5]`` has a setup arc of 11.5 ps (falling data),
+which is 141.5 ps of path and 15.6 ps of setup against 145.7 ps of insertion, and
+``rr_out_data[5]`` is reached 260.4 ps after the ``core_clk`` pin rises (late, falling, no load),
+where the block's own timing with the grade's late derates reads 283.3 ps.
+
+The read-return bus keeps its two stages in the model as two separate paths. The first stage
+shows as setup and hold arcs on ``rr_in_*`` against ``core_clk``, and the second as clock-to-output
+arcs on ``rr_out_*``. No arc joins ``rr_in_*`` to ``rr_out_*``, and the path between the stages
+lies inside the block. The parent therefore times its driver to ``rr_in_*`` and ``rr_out_*`` to its
+receiver each within one ``core_clk`` cycle of the instance, and counts the two cycles of latency
+itself.
+
+Timing reports
+--------------
+
+Each report is made on the routed database with the hand-off parasitics and constraints of its
+mode and corner, one session each. Setup leads at SS and hold at FF, and each report also holds
+the other check. A report gives:
+
+- worst slack, total negative slack and the number of violating endpoints, for setup and hold,
+- the worst 20 paths of each check, with the clock network of launch and capture,
+- the unconstrained endpoints, each with its reason,
+- the ten worst pins against their slew, capacitance and fanout limits, with the count over a
+  limit,
+- the setup and hold skew and the insertion of each clock.
+
+Only these endpoints are left unconstrained on purpose. Any other fails ``make handoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - Endpoint
+     - Mode
+     - Reason
+   * - ``m_axi_bid[3:0]``
+     - both
+     - Read by no logic, since every write uses one ID
+   * - ``m_axi_bready``
+     - ``shift``
+     - ``test_mode`` bypasses the reset synchronizer, so the output follows ``core_rst_n``
+       alone, and that path is cut to the outputs
+   * - ``u_apb_regs.u_core_released_sync.first_stage`` (D)
+     - ``shift``
+     - Fed by ``core_rst_n`` alone for the same reason, and bounded by ``set_max_delay`` with no
+       hold check
+
+Latencies in the reports carry the grade's derates, early on the minimum and late on the maximum,
+and the setup and hold skew also hold the uncertainty and the reconvergence credit. The layout
+tool's timer holds every pin of a clock tree to the 50 ps clock limit, where OpenSTA applies the
+data limit to the pins of the tree's buffers, so the reports can list clock buffer inputs over a
+limit that sign-off's electrical check does not.

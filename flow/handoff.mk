@@ -1,0 +1,124 @@
+# Hand-off set for chip integration, in one folder
+
+HANDOFF_DIR := build/handoff
+HANDOFF_WORK := $(FLOW_WORK)/handoff
+HANDOFF_MODES := func shift
+HANDOFF_REPORT_CORNERS := ss ff
+HANDOFF_SIGNOFF ?= build/signoff/fbc
+
+# Mode and corner of a stem such as func_ss
+handoff_mode = $(firstword $(subst _, ,$*))
+handoff_corner = $(lastword $(subst _, ,$*))
+handoff_kit_corner = $(shell echo $(handoff_corner) | tr a-z A-Z)
+
+HANDOFF_PAIRS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEWS_CORNERS),$(mode)_$(corner)))
+HANDOFF_VIEWS := fbc.gds fbc.lef fbc.v fbc_pins.txt $(foreach corner,$(VIEWS_CORNERS),fbc_$(corner).lib)
+HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,fbc.odb fbc.def grade.tcl $(HANDOFF_VIEWS) \
+  $(foreach corner,$(VIEWS_CORNERS),fbc_$(corner).spef) \
+  $(foreach pair,$(HANDOFF_PAIRS),sdc/fbc_$(pair).sdc) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_REPORT_CORNERS),reports/timing_$(mode)_$(corner).rpt)) \
+  reports/timing_summary.txt)
+
+FLOW_HANDOFF_FILES = flow/handoff_sdc.tcl flow/handoff_check.tcl flow/timing_reports.tcl \
+  $(wildcard constraints/*.sdc constraints/*.tcl)
+$(eval $(call flow_stamp,handoff,views,HANDOFF,Handoff))
+
+# Routed block and the views, as the flow wrote them
+$(HANDOFF_DIR)/fbc.odb: $(ECO_RESULTS)/6_final.odb
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/fbc.def: $(ECO_RESULTS)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(ECO_RESULTS)/6_final.def $@
+
+$(HANDOFF_DIR)/grade.tcl: constraints/grade.tcl
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)): $(HANDOFF_DIR)/%: $(VIEWS_DIR)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Each corner's parasitics are written in the session that writes its Liberty
+$(HANDOFF_DIR)/fbc_%.spef: $(VIEWS_DIR)/fbc_%.lib
+	@mkdir -p $(@D)
+	cp $(VIEWS_DIR)/fbc_$*.spef $@
+
+# Standalone constraints, one session for each mode and corner, since the grade's derates
+# differ between corners and the mean clock arrival is taken at each
+$(HANDOFF_DIR)/sdc/fbc_%.sdc: $(ECO_RESULTS)/6_final.odb $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/fbc_$(corner).lib) \
+  $(FLOW_STAMPS)/handoff.sha256
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	HANDOFF_MODE=$(handoff_mode) HANDOFF_CORNER=$(handoff_corner) SIGNOFF_ROLE=$(views_role_$(handoff_corner)) \
+	  HANDOFF_DATABASE=$< HANDOFF_LIBERTY="$(call views_liberty,$(handoff_kit_corner))" \
+	  HANDOFF_SPEF=$(VIEWS_DIR)/fbc_$(handoff_corner).spef \
+	  HANDOFF_CONSTRAINTS=$(abspath constraints/fbc_$(handoff_mode).sdc) HANDOFF_SDC=$@.part \
+	  $(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
+	mv $@.part $@
+
+# Each file read back by the open timer with the hand-off netlist and parasitics, the kit's
+# Liberty and the register files' alone. Any warning after the libraries, or a worst slack more
+# than 1 ps from the resolving session's, fails.
+$(HANDOFF_WORK)/check_%.log: $(HANDOFF_DIR)/sdc/fbc_%.sdc $(HANDOFF_DIR)/fbc.v \
+  $(foreach corner,$(VIEWS_CORNERS),$(HANDOFF_DIR)/fbc_$(corner).spef)
+	CHECK_LIBERTY="$(call views_liberty,$(handoff_kit_corner))" CHECK_NETLIST=$(HANDOFF_DIR)/fbc.v \
+	  CHECK_SPEF=$(HANDOFF_DIR)/fbc_$(handoff_corner).spef CHECK_SDC=$< \
+	  CHECK_SETUP=$$(awk '$$1 == "resolved:" { print $$5 }' $(HANDOFF_WORK)/sdc_$*.log) \
+	  CHECK_HOLD=$$(awk '$$1 == "resolved:" { print $$7 }' $(HANDOFF_WORK)/sdc_$*.log) \
+	  sta -no_splash -exit flow/handoff_check.tcl > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
+	@awk '/^handoff-check: libraries read/ { own = 1; next } own && /^Warning/ { print; found = 1 } \
+	  END { exit found }' $@.part || { echo "handoff-check: FAIL, warnings on reading $<"; exit 1; }
+	@grep -E '^handoff-check: (ok|FAIL)' $@.part | sed 's/^handoff-check:/$*:/'
+	mv $@.part $@
+
+# Timing reports on the routed block, one session for each mode and corner
+$(HANDOFF_DIR)/reports/timing_%.rpt: $(HANDOFF_DIR)/sdc/fbc_%.sdc $(ECO_RESULTS)/6_final.odb \
+  $(FLOW_STAMPS)/handoff.sha256
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	REPORT_MODE=$(handoff_mode) REPORT_CORNER=$(handoff_corner) REPORT_DATABASE=$(ECO_RESULTS)/6_final.odb \
+	  REPORT_LIBERTY="$(call views_liberty,$(handoff_kit_corner))" REPORT_SPEF=$(VIEWS_DIR)/fbc_$(handoff_corner).spef \
+	  REPORT_SDC=$< REPORT_FILE=$@.part REPORT_SUMMARY=$(HANDOFF_WORK)/timing_$*.summary \
+	  $(PNR_RUN) flow/timing_reports.tcl > $(HANDOFF_WORK)/timing_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/timing_$*.log; exit 1; }
+	mv $@.part $@
+
+HANDOFF_REPORTS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_REPORT_CORNERS), \
+  $(HANDOFF_DIR)/reports/timing_$(mode)_$(corner).rpt))
+
+$(HANDOFF_DIR)/reports/timing_summary.txt: $(HANDOFF_REPORTS)
+	{ printf '%-6s %-6s %-6s %10s %12s %10s\n' mode corner check "worst (ps)" "TNS (ps)" violating; \
+	  $(foreach report,$^,cat $(HANDOFF_WORK)/$(basename $(notdir $(report))).summary;) } > $@
+
+.PHONY: handoff
+handoff: $(HANDOFF_FILES) $(foreach pair,$(HANDOFF_PAIRS),$(HANDOFF_WORK)/check_$(pair).log)
+	@cat $(HANDOFF_DIR)/reports/timing_summary.txt
+	@ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/reports
+
+# The hand-off constraints against a sign-off run: each mode at the slow and fast corner, on
+# sign-off's own parasitics of that corner, to within 1 ps of its worst setup and hold slack
+HANDOFF_SIGNOFF_PAIRS := $(foreach mode,$(HANDOFF_MODES),$(mode)_ss $(mode)_ff)
+
+.PHONY: handoff-always
+handoff-always:
+
+$(HANDOFF_WORK)/signoff_%.log: $(HANDOFF_DIR)/sdc/fbc_%.sdc $(HANDOFF_DIR)/fbc.v handoff-always
+	@mkdir -p $(@D)
+	@figures=$$(python3 -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
+	  print(*(round(figures[f"{side}_slack_{sys.argv[2]}_{sys.argv[3]}_ns"] * 1000, 4) for side in ("setup", "hold")))' \
+	  $(HANDOFF_SIGNOFF)/report.json $(handoff_mode) $(handoff_kit_corner)) \
+	  && test -f $(HANDOFF_SIGNOFF)/parasitics/$(handoff_kit_corner).spef \
+	  || { echo "check-handoff: FAIL, $(HANDOFF_SIGNOFF) has no $(handoff_kit_corner) slack of $(handoff_mode) or no parasitics"; exit 1; }; \
+	CHECK_LIBERTY="$(call views_liberty,$(handoff_kit_corner))" CHECK_NETLIST=$(HANDOFF_DIR)/fbc.v \
+	  CHECK_SPEF=$(HANDOFF_SIGNOFF)/parasitics/$(handoff_kit_corner).spef CHECK_SDC=$< \
+	  CHECK_SETUP=$${figures% *} CHECK_HOLD=$${figures#* } \
+	  sta -no_splash -exit flow/handoff_check.tcl > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
+	@awk '/^handoff-check: libraries read/ { own = 1; next } own && /^Warning/ { print; found = 1 } \
+	  END { exit found }' $@.part || { echo "check-handoff: FAIL, warnings on reading $<"; exit 1; }
+	@grep -E '^handoff-check: (ok|FAIL)' $@.part | sed 's/^handoff-check:/$* against sign-off:/'
+	mv $@.part $@
+
+.PHONY: check-handoff
+check-handoff: $(foreach pair,$(HANDOFF_SIGNOFF_PAIRS),$(HANDOFF_WORK)/signoff_$(pair).log)
+	@echo "check-handoff: PASS"
