@@ -15,8 +15,8 @@ CHECK_SIGNOFF ?= build/signoff/fbc
 CHECK_RTL ?= rtl
 CHECK_CLOCKS ?= core_clk,apb_clk
 
-.PHONY: checks check-xprop check-scan check-vt check-trunk check-pipe check-clock check-grade-read
-checks: check-xprop check-scan check-vt check-trunk check-pipe check-clock check-grade-read check-entries
+.PHONY: checks check-xprop check-scan check-vt check-trunk check-pipe check-clock check-clock-slew check-grade-read
+checks: check-xprop check-scan check-vt check-trunk check-pipe check-clock check-clock-slew check-grade-read check-entries
 
 # Four-state reset simulation of the RTL
 CHECK_RTL_FILES = $(CHECK_RTL)/fbc_pkg.sv $(filter-out %/fbc_pkg.sv,$(sort $(wildcard $(CHECK_RTL)/*.sv))) \
@@ -82,6 +82,16 @@ check-trunk:
 # Figures and constraints of the sign-off run
 check-clock:
 	python3 scripts/check_clock.py $(CHECK_SIGNOFF)/report.json
+
+# Clock net slew at SS on sign-off's layout and parasitics. Sign-off's electrical check holds a
+# propagated tree's pins to the data limit, since the timer applies a clock-path limit only to
+# ideal clocks.
+check-clock-slew:
+	@mkdir -p $(CHECKS_DIR)
+	CHECK_LIBERTY="$(call views_liberty,SS)" CHECK_DATABASE=$(CHECK_SIGNOFF)/layout/final.odb \
+	  CHECK_SPEF=$(CHECK_SIGNOFF)/parasitics/SS.spef CHECK_CLOCK_SLEW_PS=50 \
+	  openroad -no_splash -exit scripts/check_clock_slew.tcl > $(CHECKS_DIR)/clock_slew.log 2>&1; \
+	  status=$$?; grep -a '^  over\|^check-clock-slew' $(CHECKS_DIR)/clock_slew.log || tail -5 $(CHECKS_DIR)/clock_slew.log; exit $$status
 
 check-grade-read:
 	python3 scripts/check_grade_read.py $(CHECK_SIGNOFF)/timing
