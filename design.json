@@ -72,7 +72,8 @@
       "+test=apb_reset",
       "+test=apb",
       "+test=commit",
-      "+test=read_return"
+      "+test=read_return",
+      "+test=crossings"
     ],
     "timescale": "1ns/1ps"
   },

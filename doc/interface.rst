@@ -419,16 +419,18 @@ write always writes all 32 bits.
 
 APB-side registers (CTRL, the six base registers and PARAMS) complete in the first cycle of the
 access phase, with no wait state. Core-side registers (STATUS, ERROR, ERROR_COUNT, BLOCK_COUNT and
-FRAME_COUNT) cross into the core domain by a request and acknowledge handshake and take a few wait
-states, two or three with both clocks at their functional periods. The count depends on the clock
-phases and is not fixed, and a testbench must not rely on it. A core-side read returns the value in
-the core at the time the request arrived there.
+FRAME_COUNT) cross into the core domain by a request and acknowledge handshake. The core samples
+the register at the third ``core_clk`` edge after the first edge of the access phase, and a read
+returns the value that the register held in the cycle before that edge. The answer crosses back,
+and the access completes at the fourth ``apb_clk`` edge after the sampling edge, which is four
+wait states at the functional periods (see `Crossing times`_).
 
 While the core is in reset, as the APB side sees it through its synchronizer, an access to a
-core-side register completes at once with ``apb_pslverr`` high and read data 0. If the core enters
-reset while such an access waits, that access also ends with ``apb_pslverr`` high. No other access
-gives an error. An unmapped address reads 0 and ignores writes, and a write to a read-only
-register is ignored.
+core-side register completes at once with ``apb_pslverr`` high and read data 0. If ``core_rst_n``
+falls while such an access waits, the access ends with ``apb_pslverr`` high when the fall comes
+before the second edge of its access phase. A later fall finds the core's answer already on its
+way, and the access completes normally with the value read. No other access gives an error. An
+unmapped address reads 0 and ignores writes, and a write to a read-only register is ignored.
 
 Register map
 ------------
@@ -511,8 +513,9 @@ CTRL (0x000)
    * - [0]
      - enable
      - RW
-     - Lets the input accept blocks. Reset 0. The core sees a change a few ``core_clk`` cycles
-       after the write, and looks at it only when it takes a block's sub-block 0.
+     - Lets the input accept blocks. Reset 0. The input follows a change 2 to 3 ``core_clk``
+       cycles after the write (see `Crossing times`_), and looks at it only when it takes a
+       block's sub-block 0.
    * - [1]
      - commit
      - W1, reads pending
@@ -751,18 +754,116 @@ boundary, because enable falls.
 After either reset ends, the port behind it comes back in a defined way.
 
 * A stream beat offered in the first cycle after ``core_rst_n`` rises waits. ``s_axis_tready``
-  rises a few ``apb_clk`` cycles later, once the APB side has seen the reset end and, if a commit
-  has been made since the last APB reset, offered the committed set again, and the enable bit
-  has reached the input. The beat is then taken as sub-block 0 of a block that starts a frame of
-  generation 0.
-* ``m_axi_bready`` rises two or three ``core_clk`` edges after ``core_rst_n`` rises, when the
+  rises once the APB side has seen the reset end and, if a commit has been made since the last
+  APB reset, offered the committed set again, with the enable bit set. The beat is then taken as
+  sub-block 0 of a block that starts a frame of generation 0.
+* ``m_axi_bready`` rises at the second ``core_clk`` edge after ``core_rst_n`` rises, when the
   reset has been synchronized out. No write is outstanding then, and the fabric, which shares the
   core reset, has no response to give.
 * An APB access that starts in the first cycle after ``apb_rst_n`` rises waits until the
   synchronized APB reset has ended, and then completes normally with the reset values.
-* An access to a core-side register in the first cycles after ``core_rst_n`` rises ends with an
-  error response until the APB side sees the core up again, and completes normally after that.
-  Which of the two an access gets in that window is not fixed.
+* An access to a core-side register ends with an error response until the APB side sees the
+  core up again, and completes normally after that.
+
+`Crossing times`_ gives when each of these happens.
+
+Crossing times
+==============
+
+The enable bit, commits, core-side register accesses and each side's view of the other's reset
+cross between ``apb_clk`` and ``core_clk`` through two-flop synchronizers. The table gives the
+delay of each crossing, from an event at the ports to the clock edge at which its effect shows at
+the ports. Because the two clocks are asynchronous, the event can fall at any phase of the
+receiving clock, and the delay spreads over one cycle of that clock. The first edge of an access
+phase is the first ``apb_clk`` edge at which ``apb_psel`` and ``apb_penable`` are both high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 30 11 11 12
+
+   * - Crossing
+     - From
+     - To
+     - At least
+     - At most
+     - At 1.0 and 10 ns
+   * - Enable
+     - ``apb_clk`` edge that completes a CTRL write
+     - ``core_clk`` edge at which ``s_axis_tready`` follows the new enable between blocks
+     - 2 core
+     - 3 core
+     - 2 to 3 ns
+   * - Commit
+     - ``apb_clk`` edge that completes a CTRL write with commit set
+     - Earliest ``core_clk`` edge at which a frame's first beat takes the new set
+     - 1 core
+     - 2 core
+     - 1 to 2 ns
+   * - Core-side access sampled
+     - First edge of the access phase
+     - ``core_clk`` edge at which the core samples the register
+     - 2 core
+     - 3 core
+     - 2 to 3 ns
+   * - Core-side access completed
+     - First edge of the access phase
+     - ``apb_clk`` edge at which the access completes
+     - 4 APB
+     - 4 APB
+     - 40 ns
+   * - Core reset seen
+     - ``core_rst_n`` falls
+     - ``apb_clk`` edge at which the core is seen in reset, and ``apb_pslverr`` rises for a
+       waiting core-side access
+     - 1 APB
+     - 2 APB
+     - 10 to 20 ns
+   * - Reset end seen
+     - ``core_rst_n`` rises
+     - Last ``apb_clk`` edge at which a commit is accepted as in reset
+     - 1 APB + 1 core
+     - 2 APB + 2 core
+     - 11 to 22 ns
+   * - Core up seen
+     - Edge at which the reset end is seen
+     - Last ``apb_clk`` edge at which an access phase that starts there is refused
+     - 4 APB (3)
+     - 4 APB (3)
+     - 40 ns (30)
+   * - Stream port up
+     - Edge at which the reset end is seen
+     - ``core_clk`` edge at which ``s_axis_tready`` rises, with enable set
+     - 2 APB + 3 core (1 APB + 3 core)
+     - 2 APB + 4 core (1 APB + 4 core)
+     - 23 to 24 ns (13 to 14)
+   * - Write port up
+     - ``core_rst_n`` rises
+     - ``core_clk`` edge at which ``m_axi_bready`` rises
+     - 1 core
+     - 2 core
+     - 1 to 2 ns
+   * - APB port up
+     - ``apb_rst_n`` rises
+     - First ``apb_clk`` edge at which an access can complete
+     - 2 APB
+     - 3 APB
+     - 20 to 30 ns
+
+"Core" and "APB" are cycles of ``core_clk`` and ``apb_clk``. The values in parentheses hold when no
+commit has been accepted since the last APB reset, since the APB side then offers no set and tells
+the core one ``apb_clk`` cycle earlier that it has seen the reset end. The two rows that start at
+the reset end, and the completion of a core-side access, hold while three ``core_clk`` cycles are
+shorter than one ``apb_clk`` cycle, as at the functional periods. With a slower ``core_clk`` an
+access completes at the fourth ``apb_clk`` edge after the core samples the register.
+
+Rows add up along a reset. For example, after ``core_rst_n`` rises the APB side sees the reset end
+11 to 22 ns later at the functional periods, so with a commit made since the last APB reset
+``s_axis_tready`` rises 34 to 46 ns after ``core_rst_n``, and a core-side access is refused if
+its access phase starts up to 51 to 62 ns after it.
+
+Both ends assume that a synchronizer takes its input at the clock edge. In silicon an input that
+changes within the setup and hold window of the first flop can be taken one edge early or late,
+which moves the effect past either end by at most that window.
 
 Where requests meet
 ===================
@@ -790,9 +891,10 @@ A commit during a frame
 The committed set is taken at the next frame start. The frame that is running, and any tail of the
 frame before it, keep their bases. A commit made while the input is stopped (enable low, or no block
 offered) is taken by the next frame start. A commit made while blocks are flowing is taken by the
-first frame start after the commit request has crossed into the core, a few ``core_clk`` cycles
-after the write. Within that window either frame may take it, and CTRL.commit reading 0 shows that
-the set has been taken.
+first frame start after the commit request has crossed into the core. A frame whose first beat is
+taken at the second ``core_clk`` edge after the APB edge that completes the write, or later, takes
+the commit, and one whose first beat is taken earlier keeps the set it would have had. CTRL.commit
+reading 0 shows that the set has been taken.
 
 A commit while one is pending
 -----------------------------
@@ -804,25 +906,29 @@ Software waits for CTRL.commit to read 0 and commits again.
 Commits and a core reset
 ------------------------
 
-The APB side sees the core's reset through a synchronizer, so "seen in reset" below starts and
-ends about two or three ``apb_clk`` cycles after ``core_rst_n`` falls and rises.
+The APB side sees the core's reset through a synchronizer. It sees the core in reset at the
+second ``apb_clk`` edge after ``core_rst_n`` falls, and sees the reset end at the second
+``apb_clk`` edge after the core has released its own reset (see `Crossing times`_).
 
-* While the APB side sees the core in reset, a commit is always accepted, also when one is
-  pending. It copies the shadow set into the committed set and marks it pending. The pending mark
-  is otherwise left as it was when the reset asserted.
-* When the APB side sees the reset end, it looks at whether any commit has been accepted since the
-  last APB reset. If one has, it marks the committed set pending and offers it to the core again,
-  whether or not an earlier frame has already taken it. The core accepts no block until the offer
-  stands, so the first frame after the reset takes that set. If none has, nothing is offered, and
-  the first frame is written at zero bases, which are the core's reset values.
-* A commit written after the APB side has seen the reset end, while that offer is still pending,
-  is ignored like any commit while one is pending.
+* From the edge after the one at which the APB side sees the core in reset, up to and including
+  the edge at which it sees the reset end, a commit is always accepted, also when one is pending.
+  It copies the shadow set into the committed set and marks it pending. The pending mark is
+  otherwise left as it was when the reset asserted.
+* At the next ``apb_clk`` edge the APB side looks at whether any commit has been accepted since
+  the last APB reset. If one has, it marks the committed set pending and offers it to the core
+  again, whether or not an earlier frame has already taken it. The core accepts no block until the
+  offer stands, so the first frame after the reset takes that set. If none has, nothing is
+  offered, and the first frame is written at zero bases, which are the core's reset values.
+* A commit that completes at that same edge is accepted only if no commit is pending, and its set
+  is then the one offered. From the edge after it, a commit is ignored while the offer is pending,
+  like any commit while one is pending.
 
-So the first frame after a core reset uses the bases committed last, before or during the reset, and
-after an APB reset with no commit since, zero bases. A commit written within a cycle or two of the
-moment the APB side sees the reset end is either accepted and offered, or ignored. Software that
-wants new bases for that frame writes them and commits while the reset is held, after a core-side
-read has ended with an error response. That response shows that the APB side sees the core down.
+So the first frame after a core reset uses the bases committed last, before, during or right at the
+end of the reset, and after an APB reset with no commit since, zero bases. A commit written around
+the end of the reset is either accepted and offered, or ignored, and the frame is written at one
+whole set either way. Software that wants new bases for that frame writes them and commits while
+the reset is held, after a core-side read has ended with an error response. That response shows
+that the APB side sees the core down.
 
 Base writes without a commit
 ----------------------------
@@ -858,8 +964,9 @@ Enable cleared mid-block
 ------------------------
 
 The block that has started is completed, its sub-blocks 1 to 15 are taken normally, and
-``s_axis_tready`` stays low at the next sub-block 0. A block whose sub-block 0 is offered within a
-few ``core_clk`` cycles of the write may still be taken, and then completes. The frame does not
+``s_axis_tready`` stays low at the next sub-block 0. A block whose sub-block 0 is taken at or
+before the third ``core_clk`` edge after the APB edge that completes the write may still start, and
+then completes. The frame does not
 end, and when enable is set again the next block continues the same frame.
 
 tlast in the wrong place

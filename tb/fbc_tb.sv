@@ -241,6 +241,269 @@ module fbc_tb;
       fabric.hold_w(frame_end_w_hold);
   end
 
+  // Crossing times of the interface specification, as bounds in ns at the periods of the run
+  localparam int CROSS_ENABLE = 0;
+  localparam int CROSS_COMMIT = 1;
+  localparam int CROSS_SERVE = 2;
+  localparam int CROSS_ACCESS = 3;
+  localparam int CROSS_CORE_DOWN = 4;
+  localparam int CROSS_RESET_END = 5;
+  localparam int CROSS_CORE_UP = 6;
+  localparam int CROSS_CORE_UP_NO_COMMIT = 7;
+  localparam int CROSS_STREAM_UP = 8;
+  localparam int CROSS_STREAM_UP_NO_COMMIT = 9;
+  localparam int CROSS_BREADY_UP = 10;
+  localparam int CROSS_APB_UP = 11;
+  localparam int CROSSINGS = 12;
+
+  string crossing_name [CROSSINGS];
+  real   crossing_low [CROSSINGS];
+  real   crossing_high [CROSSINGS];
+  int    crossing_count [CROSSINGS];
+  real   crossing_least [CROSSINGS];
+  real   crossing_most [CROSSINGS];
+
+  task automatic bound(input int crossing, input string name, input real low, input real high);
+    crossing_name[crossing] = name;
+    crossing_low[crossing] = low;
+    crossing_high[crossing] = high;
+    crossing_count[crossing] = 0;
+  endtask
+
+  task automatic set_crossing_bounds();
+    real core;
+    real apb;
+    core = period_ns;
+    apb = APB_PERIOD_NS;
+    bound(CROSS_ENABLE, "CTRL.enable to s_axis_tready", 2 * core, 3 * core);
+    bound(CROSS_COMMIT, "CTRL.commit to a frame start that takes it", core, 2 * core);
+    bound(CROSS_SERVE, "access phase to the core's sampling edge", 2 * core, 3 * core);
+    bound(CROSS_ACCESS, "access phase to completion", (4.0 + $floor(2 * core / apb)) * apb,
+          (3.0 + $ceil(3 * core / apb)) * apb);
+    bound(CROSS_CORE_DOWN, "core_rst_n fall to the APB side's view", apb, 2 * apb);
+    bound(CROSS_RESET_END, "core_rst_n rise to the APB side's view", apb + core, 2 * apb + 2 * core);
+    bound(CROSS_CORE_UP, "APB side's view of the reset end to the last refused access", 4 * apb, 4 * apb);
+    bound(CROSS_CORE_UP_NO_COMMIT, "the same with no commit since the APB reset", 3 * apb, 3 * apb);
+    bound(CROSS_STREAM_UP, "APB side's view of the reset end to s_axis_tready", 2 * apb + 3 * core,
+          2 * apb + 4 * core);
+    bound(CROSS_STREAM_UP_NO_COMMIT, "the same with no commit since the APB reset", apb + 3 * core,
+          apb + 4 * core);
+    bound(CROSS_BREADY_UP, "core_rst_n rise to m_axi_bready", core, 2 * core);
+    bound(CROSS_APB_UP, "apb_rst_n rise to the first access that can complete", 2 * apb, 3 * apb);
+  endtask
+
+  // Delays are exact in simulation, so 1 ps covers only the rounding of the times
+  task automatic measure(input int crossing, input real delay);
+    if (delay < crossing_low[crossing] - 0.001 || delay > crossing_high[crossing] + 0.001)
+      fail($sformatf("%s took %0.3f ns, outside %0.3f to %0.3f ns", crossing_name[crossing], delay,
+                     crossing_low[crossing], crossing_high[crossing]));
+    if (crossing_count[crossing] == 0 || delay < crossing_least[crossing]) crossing_least[crossing] = delay;
+    if (crossing_count[crossing] == 0 || delay > crossing_most[crossing]) crossing_most[crossing] = delay;
+    crossing_count[crossing]++;
+  endtask
+
+  task automatic report_crossings();
+    for (int c = 0; c < CROSSINGS; c++)
+      if (crossing_count[c] > 0)
+        $display("crossing %s: %0d measured, %0.3f to %0.3f ns, bound %0.3f to %0.3f ns", crossing_name[c],
+                 crossing_count[c], crossing_least[c], crossing_most[c], crossing_low[c], crossing_high[c]);
+  endtask
+
+  // The rows that run through the commit offer after a core reset hold while three core_clk
+  // cycles fit into one apb_clk cycle, as at the functional periods
+  function automatic bit release_rows_apply();
+    return 3.0 * period_ns < APB_PERIOD_NS;
+  endfunction
+
+  // Port events
+  realtime tready_change = -1.0;
+  realtime tready_rise = -1.0;
+  realtime bready_rise = -1.0;
+  realtime pslverr_rise = -1.0;
+  realtime apb_reset_rise = -1.0;
+  realtime core_reset_fall = -1.0;
+  realtime core_reset_rise = -1.0;
+  bit      core_reset_alone = 0;
+  bit      release_with_commit = 0;
+
+  always @(posedge s_axis_tready or negedge s_axis_tready) tready_change = $realtime;
+  always @(posedge s_axis_tready) tready_rise = $realtime;
+  always @(posedge m_axi_bready) bready_rise = $realtime;
+  always @(posedge apb_pslverr) pslverr_rise = $realtime;
+  always @(posedge apb_rst_n) apb_reset_rise = test_mode === 1'b0 ? $realtime : -1.0;
+
+  // APB transfers as seen at the ports, and what software has written to CTRL
+  int          apb_up_edges = 0;
+  logic        ctrl_enable = 1'b0;
+  bit          commit_since_apb_reset = 0;
+  realtime     ctrl_write_time = -1.0;
+  realtime     commit_write_time = -1.0;
+  bit          access_open = 0;
+  realtime     access_start;
+  longint      access_start_cycle;
+  int          access_waits;
+  logic [11:0] access_address;
+  realtime     last_access_start;
+  longint      last_access_start_cycle;
+
+  // A core-side access is refused until the APB side sees the core up after a reset alone. From
+  // core_rst_n rising that is the APB side's view of the reset end and then the offer.
+  task automatic check_after_release(input realtime start, input bit error);
+    int  crossing;
+    real since;
+    if (!core_reset_alone || core_reset_rise < core_reset_fall || start < core_reset_rise) return;
+    if (!release_with_commit && commit_write_time > core_reset_rise) return;
+    if (!release_rows_apply()) return;
+    crossing = release_with_commit ? CROSS_CORE_UP : CROSS_CORE_UP_NO_COMMIT;
+    since = start - core_reset_rise;
+    if (error && since > crossing_high[CROSS_RESET_END] + crossing_high[crossing] + 0.001)
+      fail($sformatf("core-side access %0.3f ns after core_rst_n rose still refused", since));
+    if (!error && since <= crossing_low[CROSS_RESET_END] + crossing_low[crossing])
+      fail($sformatf("core-side access %0.3f ns after core_rst_n rose not refused", since));
+  endtask
+
+  task automatic access_complete(input bit error);
+    bit  core_side;
+    real since_apb_reset;
+    last_access_start = access_start;
+    last_access_start_cycle = access_start_cycle;
+    core_side = core_register(access_address);
+    if (test_mode !== 1'b0) return;
+    if (!core_side && apb_pwrite === 1'b1 && access_address == REG_CTRL) begin
+      ctrl_enable = apb_pwdata[0];
+      ctrl_write_time = $realtime;
+      if (apb_pwdata[1] === 1'b1) begin
+        commit_since_apb_reset = 1;
+        commit_write_time = $realtime;
+      end
+    end
+
+    // Access phase started in the first two cycles after an APB reset
+    since_apb_reset = access_start - apb_reset_rise;
+    if (apb_reset_rise >= 0.0 && since_apb_reset <= 2 * APB_PERIOD_NS) begin
+      if (!core_side) measure(CROSS_APB_UP, $realtime - apb_reset_rise);
+      return;
+    end
+
+    if (!core_side) begin
+      if (access_waits != 0 || error) fail($sformatf("APB-side access to %h: %0d waits, pslverr %b", access_address,
+                                                      access_waits, error));
+    end else begin
+      if (!error) measure(CROSS_ACCESS, access_waits * APB_PERIOD_NS);
+      check_after_release(access_start, error);
+    end
+  endtask
+
+  always @(posedge apb_clk) begin
+    if (apb_rst_n !== 1'b1) begin
+      apb_up_edges = 0;
+      ctrl_enable = 1'b0;
+      commit_since_apb_reset = 0;
+      access_open = 0;
+    end else begin
+      if (apb_up_edges < 1000) apb_up_edges++;
+      if (apb_psel === 1'b1 && apb_penable === 1'b1) begin
+        if (!access_open) begin
+          access_open = 1;
+          access_start = $realtime;
+          access_start_cycle = stream.cycle;
+          access_waits = 0;
+          access_address = apb_paddr;
+        end
+        if (apb_pready === 1'b1) begin
+          access_open = 0;
+          access_complete(apb_pslverr === 1'b1);
+        end else begin
+          access_waits++;
+        end
+      end else begin
+        access_open = 0;
+      end
+    end
+  end
+
+  // Ports coming back after a core reset. A reset of the core alone has the APB side out of
+  // reset throughout and the reset synchronizers in use. The first rise of s_axis_tready is kept
+  // for the sweeps, which know when the APB side saw the reset end.
+  realtime release_ready_time = -1.0;
+
+  task automatic watch_release();
+    realtime rise;
+    int      crossing;
+    real     since;
+    rise = core_reset_rise;
+    release_ready_time = -1.0;
+    for (int edges = 0; edges < 4 && m_axi_bready !== 1'b1 && core_rst_n === 1'b1; edges++) @(posedge core_clk);
+    if (core_rst_n !== 1'b1) return;
+    if (m_axi_bready !== 1'b1 || bready_rise < rise) fail("m_axi_bready did not rise after core_rst_n");
+    measure(CROSS_BREADY_UP, bready_rise - rise);
+
+    // s_axis_tready, when enable was set before the release
+    if (!core_reset_alone || ctrl_enable !== 1'b1 || !release_rows_apply()) return;
+    crossing = release_with_commit ? CROSS_STREAM_UP : CROSS_STREAM_UP_NO_COMMIT;
+    while ($realtime - rise <= crossing_high[CROSS_RESET_END] + crossing_high[crossing] + period_ns
+           && s_axis_tready !== 1'b1 && core_rst_n === 1'b1 && ctrl_enable === 1'b1)
+      @(posedge core_clk);
+    if (core_rst_n !== 1'b1 || ctrl_enable !== 1'b1) return;
+    if (s_axis_tready !== 1'b1 || tready_rise < rise)
+      fail($sformatf("s_axis_tready still low %0.3f ns after core_rst_n rose", $realtime - rise));
+    release_ready_time = tready_rise;
+
+    // A commit written after the release can move the offer when none was made before
+    if (!release_with_commit && commit_write_time > rise) return;
+    since = tready_rise - rise;
+    if (since <= crossing_low[CROSS_RESET_END] + crossing_low[crossing]
+        || since > crossing_high[CROSS_RESET_END] + crossing_high[crossing] + 0.001)
+      fail($sformatf("s_axis_tready rose %0.3f ns after core_rst_n", since));
+  endtask
+
+  always @(negedge core_rst_n) begin
+    core_reset_fall = $realtime;
+    core_reset_alone = test_mode === 1'b0 && apb_up_edges >= 3;
+  end
+
+  initial forever begin
+    @(posedge core_rst_n);
+    core_reset_rise = $realtime;
+    release_with_commit = commit_since_apb_reset;
+    if (test_mode !== 1'b0 || apb_up_edges < 3) core_reset_alone = 0;
+    if (test_mode === 1'b0) watch_release();
+  end
+
+  // Phase of apb_clk: from its rising edge to the next rising edge of core_clk
+  real apb_stretch_ns = 0.0;
+  real apb_half_ns = APB_PERIOD_NS / 2.0;
+
+  task automatic apb_phase(output real phase);
+    realtime edge_time;
+    @(posedge apb_clk);
+    edge_time = $realtime;
+    @(posedge core_clk);
+    phase = $realtime - edge_time;
+  endtask
+
+  // Moves the apb_clk edges later by stretching one low phase, which only slows the clock
+  task automatic set_apb_phase(input real fraction);
+    real phase;
+    real shift;
+    apb_phase(phase);
+    shift = phase - fraction * period_ns;
+    if (shift < 0.0) shift += period_ns;
+    apb_stretch_ns = shift;
+    repeat (2) @(posedge apb_clk);
+    apb_phase(phase);
+    if (phase < fraction * period_ns - 0.002 || phase > fraction * period_ns + 0.002)
+      fail($sformatf("apb_clk phase %0.3f ns, asked for %0.3f", phase, fraction * period_ns));
+  endtask
+
+  // A time that is not within 5% of a core_clk period of a rising edge, which is at odd half periods
+  function automatic realtime clear_of_core_edge(input realtime when);
+    real offset;
+    offset = when - $floor(when / period_ns) * period_ns - period_ns / 2.0;
+    if (offset > -0.05 * period_ns && offset < 0.05 * period_ns) return when + 0.1 * period_ns;
+    return when;
+  endfunction
+
   // Case files
   task automatic load_case(input string name);
     case_dir = {"tests/cases/", name};
@@ -360,28 +623,58 @@ module fbc_tb;
     end
   endtask
 
-  // STATUS.idle must read 0 from a frame's last beat until the ranker has cleared the table.
-  // A read counts only if the next frame's first beat was offered and not taken from its
-  // setup to its end. The input then holds the beat back only for the frame-end stall, a full
-  // raw buffer or a frame two back still in the writer, and each of them keeps idle at 0.
+  // STATUS.idle must read 0 from a frame's last beat until the ranker has cleared the table,
+  // while the next frame's first beat is offered. The core samples the register in the cycle
+  // that ends at the third core_clk edge after the first edge of the access phase. A read counts
+  // when that cycle starts no earlier than the edge that takes the last beat and ends before
+  // the edge at which the input raises tready for the first beat, one cycle before it takes it.
   int frame_end_reads = 0;
 
-  task automatic watch_frame_ends();
+  // At the functional core_clk period only one read fits into a stall. When aimed, the read
+  // after the first frame end starts so that the core samples it 5 cycles before the end of a
+  // stall as long as the one before, once the last blocks have drained, and later reads 15.
+  task automatic watch_frame_ends(input bit aimed);
     logic [31:0] status;
     int          boundary;
-    bit          offered;
+    longint      starts [$];
+    logic [31:0] values [$];
+    longint      last_taken;
+    longint      first_taken;
+    longint      stall;
+    realtime     aim;
+    int          counted;
+    if (stream.gap_percent != 0) fail("frame ends are watched only with the stream offering every beat");
+    stall = 0;
     for (int f = 1; f < stream.frames; f++) begin
       boundary = stream.frame_first[f];
+      starts.delete();
+      values.delete();
       while (stream.accepted < boundary) @(posedge core_clk);
+      last_taken = stream.accept_cycle[boundary - 1];
+      if (aimed && stall > 0) begin
+        aim = (last_taken - 0.5 + stall - (f == 2 ? 5 : 15)) * period_ns;
+        @(posedge apb_clk);
+        while ($realtime + 4 * APB_PERIOD_NS + 3 * period_ns <= aim) @(posedge apb_clk);
+      end
       while (stream.accepted == boundary) begin
-        offered = s_axis_tvalid === 1'b1;
         read_status(status);
-        if (offered && stream.accepted == boundary) begin
-          frame_end_reads++;
-          if (status[STATUS_IDLE] !== 1'b0)
-            fail($sformatf("STATUS %h reads idle during the stall at the end of frame %0d", status, f - 1));
+        starts.push_back(last_access_start_cycle);
+        values.push_back(status);
+      end
+      first_taken = stream.accept_cycle[boundary];
+      stall = first_taken - last_taken;
+      counted = 0;
+      foreach (starts[i]) begin
+        if (starts[i] + 2 >= last_taken && starts[i] + 4 <= first_taken) begin
+          counted++;
+          if (values[i][STATUS_IDLE] !== 1'b0)
+            fail($sformatf("STATUS %h reads idle during the stall at the end of frame %0d", values[i], f - 1));
         end
       end
+      $display("%0t: end of frame %0d, next frame taken %0d core cycles after it, STATUS sampled %0d cycles after it",
+               $realtime, f - 1, stall, starts.size() > 0 ? starts[0] + 3 - last_taken : -1);
+      if (counted == 0) fail($sformatf("no STATUS read fell into the stall at the end of frame %0d", f - 1));
+      frame_end_reads += counted;
     end
   endtask
 
@@ -508,7 +801,7 @@ module fbc_tb;
     power_on();
     commit_first_frame();
     stream.running = 1;
-    watch_frame_ends();
+    watch_frame_ends(1'b0);
     wait_complete();
     if (frame_end_reads < stream.frames - 1)
       fail($sformatf("%0d STATUS reads during frame-end stalls, %0d frame ends", frame_end_reads,
@@ -669,6 +962,7 @@ module fbc_tb;
   localparam int BACK_TO_BACK_STEPS = 6;
   localparam int APB_RESET_STEPS = 7;
   localparam int RACE_STEPS = 16;
+  localparam int RACE_PHASES = 5;
 
   task automatic write_base_register(input int frame, input int register);
     logic [39:0] base;
@@ -708,13 +1002,14 @@ module fbc_tb;
     int           chosen [0:APB_RESET_STEPS-1];
     int           commit_offsets [0:RACE_STEPS-1];
     int           race_chosen [0:RACE_STEPS-1];
+    real          race_phases [0:RACE_PHASES-1];
     real          release_lead;
     realtime      reset_time;
     realtime      release_time;
     logic [119:0] previous_set;
     string        which;
     load_case("commits");
-    if (stream.frames < 1 + SHADOW_STEPS + BACK_TO_BACK_STEPS + APB_RESET_STEPS + 2 * RACE_STEPS)
+    if (stream.frames < 1 + SHADOW_STEPS + BACK_TO_BACK_STEPS + APB_RESET_STEPS + 2 * RACE_STEPS * RACE_PHASES)
       fail("commits needs more frames");
     display.valid_percent = 20;
     power_on();
@@ -826,78 +1121,450 @@ module fbc_tb;
     // after it, with the whole set already in the shadow registers. Frames now
     // come in pairs that share a set, and the second frame of a pair has no
     // commit of its own, so it must take a commit that the first one missed.
+    // The sweep runs at five phases of apb_clk against core_clk.
     commit_offsets = '{-12, -8, -6, -5, -4, -3, -2, -1, 0, 1, 2, 3, 4, 6, 10, 20};
-    for (int step = 0; step < RACE_STEPS; step++) begin
-      realtime anchor;
-      realtime commit_time;
-      longint  release_cycle;
-      int      taken_after;
-      real     commit_lead;
+    race_phases = '{0.03, 0.25, 0.5, 0.75, 0.97};
+    for (int phase = 0; phase < RACE_PHASES; phase++) begin
+      real earliest_taken;
+      real latest_missed;
+      set_apb_phase(race_phases[phase]);
+      earliest_taken = 1.0e6;
+      latest_missed = -1.0e6;
+      for (int step = 0; step < RACE_STEPS; step++) begin
+        realtime anchor;
+        realtime commit_time;
+        longint  release_cycle;
+        int      taken_after;
+        real     first_beat_delay;
 
-      // The core must take the first beat at once, so wait out the frame end
-      wait_accepted(stream.frame_first[frame]);
-      wait_idle();
-      apb.expect_read(REG_CTRL, 32'h1, 32'hffff_ffff, "CTRL before a commit at the frame start");
-      write_bases(frame);
-      fabric.expect_either(first_burst(frame), last_burst(frame), frame_bases[frame], previous_set);
+        // The core must take the first beat at once, so wait out the frame end
+        wait_accepted(stream.frame_first[frame]);
+        wait_idle();
+        apb.expect_read(REG_CTRL, 32'h1, 32'hffff_ffff, "CTRL before a commit at the frame start");
+        write_bases(frame);
+        fabric.expect_either(first_burst(frame), last_burst(frame), frame_bases[frame], previous_set);
 
-      // CTRL takes no wait state, so the commit loads at the third APB edge from the anchor
-      @(posedge apb_clk);
-      anchor = $realtime;
-      #(apb.DRIVE_DELAY_NS);
-      fork
-        begin
-          commit();
-          commit_time = $realtime - apb.DRIVE_DELAY_NS;
-        end
-        begin
-          realtime release_wait;
-          release_wait = anchor + 3.0 * APB_PERIOD_NS - commit_offsets[step] * period_ns - $realtime;
-          if (release_wait < 0) fail("the commit sweep needs a shorter core_clk period");
-          #(release_wait);
-          @(negedge core_clk);
-          release_frame(frame);
-          release_time = $realtime;
-          release_cycle = stream.cycle;
-        end
-      join
-      if (commit_time - anchor > 3.0 * APB_PERIOD_NS + 0.001)
-        fail($sformatf("CTRL write at %0t took a wait state", commit_time));
-      wait_accepted(stream.frame_first[frame] + 1);
-      taken_after = int'(stream.accept_cycle[stream.frame_first[frame]] - release_cycle);
-      if (taken_after != 2)
-        fail($sformatf("first beat of frame %0d taken %0d cycles after the release, expected 2", frame,
-                       taken_after));
+        // CTRL takes no wait state, so the commit loads at the third APB edge from the anchor
+        @(posedge apb_clk);
+        anchor = $realtime;
+        #(apb.DRIVE_DELAY_NS);
+        fork
+          begin
+            commit();
+            commit_time = $realtime - apb.DRIVE_DELAY_NS;
+          end
+          begin
+            realtime release_wait;
+            release_wait = anchor + 3.0 * APB_PERIOD_NS - commit_offsets[step] * period_ns - $realtime;
+            if (release_wait < 0) fail("the commit sweep needs a shorter core_clk period");
+            #(release_wait);
+            @(negedge core_clk);
+            release_frame(frame);
+            release_time = $realtime;
+            release_cycle = stream.cycle;
+          end
+        join
+        if (commit_time - anchor > 3.0 * APB_PERIOD_NS + 0.001)
+          fail($sformatf("CTRL write at %0t took a wait state", commit_time));
+        wait_accepted(stream.frame_first[frame] + 1);
+        taken_after = int'(stream.accept_cycle[stream.frame_first[frame]] - release_cycle);
+        if (taken_after != 2)
+          fail($sformatf("first beat of frame %0d taken %0d cycles after the release, expected 2", frame,
+                         taken_after));
 
-      // Set chosen by the palette record, then the pending mark
-      while (fabric.chosen_other < 0) @(posedge core_clk);
-      race_chosen[step] = fabric.chosen_other;
-      commit_lead = (commit_time - release_time) / period_ns;
-      which = race_chosen[step] != 0 ? "previous" : "new";
-      $display("%0t: frame %0d, commit at %0.2f core cycles from the release and %0.2f from the first beat, %s",
-               $realtime, frame, commit_lead, commit_lead - (real'(taken_after) - 0.5),
-               {"written at the ", which, " set"});
-      repeat (4) @(posedge apb_clk);
-      if (race_chosen[step] != 0)
-        apb.expect_read(REG_CTRL, 32'h3, 32'hffff_ffff, "CTRL.commit after a frame that kept the set before");
-      else
-        apb.expect_read(REG_CTRL, 32'h1, 32'hffff_ffff, "CTRL.commit after a frame that took the new set");
+        // Set chosen by the palette record, then the pending mark
+        while (fabric.chosen_other < 0) @(posedge core_clk);
+        race_chosen[step] = fabric.chosen_other;
+        first_beat_delay = release_time + (real'(taken_after) - 0.5) * period_ns - commit_time;
+        which = race_chosen[step] != 0 ? "previous" : "new";
+        $display("%0t: frame %0d, first beat taken %0.2f ns after the commit loaded, written at the %s set",
+                 $realtime, frame, first_beat_delay, which);
+        if (race_chosen[step] != 0 && first_beat_delay > latest_missed) latest_missed = first_beat_delay;
+        if (race_chosen[step] == 0 && first_beat_delay < earliest_taken) earliest_taken = first_beat_delay;
+        repeat (4) @(posedge apb_clk);
+        if (race_chosen[step] != 0)
+          apb.expect_read(REG_CTRL, 32'h3, 32'hffff_ffff, "CTRL.commit after a frame that kept the set before");
+        else
+          apb.expect_read(REG_CTRL, 32'h1, 32'hffff_ffff, "CTRL.commit after a frame that took the new set");
 
-      // Second frame of the pair, at the new set either way
-      release_frame(frame + 1);
-      while (fabric.aw_count <= first_burst(frame + 1)) @(posedge core_clk);
-      repeat (4) @(posedge apb_clk);
-      apb.expect_read(REG_CTRL, 32'h1, 32'hffff_ffff, "CTRL.commit after the second frame of a pair started");
-      previous_set = frame_bases[frame + 1];
-      frame += 2;
+        // Second frame of the pair, at the new set either way
+        release_frame(frame + 1);
+        while (fabric.aw_count <= first_burst(frame + 1)) @(posedge core_clk);
+        repeat (4) @(posedge apb_clk);
+        apb.expect_read(REG_CTRL, 32'h1, 32'hffff_ffff, "CTRL.commit after the second frame of a pair started");
+        previous_set = frame_bases[frame + 1];
+        frame += 2;
+      end
+      if (race_chosen[0] != 0 || race_chosen[RACE_STEPS - 1] != 1)
+        fail("the earliest commit must give the new set and the latest the previous one");
+
+      // Every frame start that took the commit came later than every one that missed it, and the
+      // two nearest are one core_clk cycle apart, which pins the crossing to that edge
+      if (earliest_taken <= latest_missed || earliest_taken - latest_missed > period_ns + 0.001)
+        fail($sformatf("commit taken from %0.3f ns and missed up to %0.3f ns after the write", earliest_taken,
+                       latest_missed));
+      measure(CROSS_COMMIT, earliest_taken);
+      $display("%0t: apb_clk phase %0.2f of a core cycle, a frame start takes the commit from %0.3f ns after it",
+               $realtime, race_phases[phase], earliest_taken);
     end
-    if (race_chosen[0] != 0 || race_chosen[RACE_STEPS - 1] != 1)
-      fail("the earliest commit must give the new set and the latest the previous one");
 
     wait_complete();
     wait_idle();
     check_counts(stream.blocks, stream.frames);
     if (apb_reset_cycles < 4 * APB_RESET_STEPS) fail("too few cycles checked in APB reset");
+  endtask
+
+  // Crossing times at both ends of their bounds, and commits around the end of a core reset
+  localparam int SWEEP_PHASES = 5;
+  localparam int SERVE_OFFSETS = 6;
+  localparam int RELEASE_GROUPS = 3;
+  localparam int READ_EDGES = 4;
+  localparam int COMMIT_EDGES = 6;
+
+  // Releases of a core reset, each at a phase of apb_clk against core_clk and a time before the
+  // next apb_clk edge. The first puts the APB side's view of the reset end latest, the second
+  // earliest.
+  real release_phases [0:RELEASE_GROUPS-1];
+  real release_gaps [0:RELEASE_GROUPS-1];
+  real reset_end_delay [0:RELEASE_GROUPS-1];
+
+  logic [119:0] sweep_base;
+  int           sweep_sets = 0;
+  logic [119:0] set_in_use;
+  logic [119:0] expected_set;
+
+  // Sets that differ from each other in every base register
+  function automatic logic [119:0] sweep_set(input int number);
+    logic [39:0] data_change;
+    logic [39:0] meta_change;
+    data_change = (40'(number) << 32) | (40'(number) << 8);
+    meta_change = (40'(number) << 32) | (40'(number) << 3);
+    return sweep_base ^ {data_change, meta_change, data_change};
+  endfunction
+
+  // A STATUS read until the core answers, once the APB side sees it up
+  task automatic wait_core_up();
+    logic [31:0] status;
+    logic        error;
+    apb.access(1'b0, REG_STATUS, 32'd0, status, error);
+    for (int tries = 0; error !== 1'b0; tries++) begin
+      if (tries > 20) fail("STATUS reads still refused after a core reset");
+      apb.access(1'b0, REG_STATUS, 32'd0, status, error);
+    end
+  endtask
+
+  // Release core_rst_n on the first falling core_clk edge that leaves at most the given time to
+  // the next apb_clk edge
+  task automatic release_before_apb_edge(input real gap);
+    @(posedge apb_clk);
+    #(APB_PERIOD_NS - gap);
+    release_core_reset();
+  endtask
+
+  // The last time with one outcome and the first with the other, from resets at one phase. They
+  // must be one apb_clk cycle apart, which pins the edge between them.
+  task automatic pin_edge(input string what, input real last_before, input real first_after);
+    if (first_after <= last_before || first_after - last_before > APB_PERIOD_NS + 0.001)
+      fail($sformatf("%s: last at %0.3f ns and first after at %0.3f ns", what, last_before, first_after));
+  endtask
+
+  // APB resets released across one apb_clk cycle, each with a CTRL read held through it
+  task automatic apb_reset_sweep();
+    real         releases [0:SWEEP_PHASES-1];
+    logic [31:0] data;
+    logic        error;
+    releases = '{0.06, 0.27, 0.48, 0.69, 0.94};
+    foreach (releases[i]) begin
+      fork
+        apb.access_through_reset(1'b0, REG_CTRL, 32'd0, data, error);
+        begin
+          @(posedge apb_clk);
+          #(0.3 * APB_PERIOD_NS);
+          apb_rst_n = 1'b0;
+          repeat (2) @(posedge apb_clk);
+          #(releases[i] * APB_PERIOD_NS);
+          apb_rst_n = 1'b1;
+        end
+      join
+      if (error !== 1'b0 || data !== 32'd0) fail($sformatf("CTRL after an APB reset: %h, pslverr %b", data, error));
+    end
+  endtask
+
+  // A block released around the first edge of a STATUS read's access phase, and CTRL.enable
+  // toggled between blocks, at five phases of apb_clk against core_clk
+  task automatic serve_and_enable_sweep();
+    real         phases [0:SWEEP_PHASES-1];
+    int          offsets [0:SERVE_OFFSETS-1];
+    int          block;
+    logic [31:0] status;
+    real         taken_delay;
+    real         first_idle;
+    real         last_busy;
+    phases = '{0.03, 0.25, 0.5, 0.75, 0.97};
+    offsets = '{-2, -1, 0, 1, 2, 3};
+    block = 1;
+    stream.hold_at = 16;
+    wait_accepted(16);
+    foreach (phases[p]) begin
+      set_apb_phase(phases[p]);
+      first_idle = 1.0e6;
+      last_busy = -1.0e6;
+      foreach (offsets[o]) begin
+        wait_idle();
+        fork
+          read_status(status);
+          begin
+            repeat (2) @(posedge apb_clk);
+            #(APB_PERIOD_NS + offsets[o] * period_ns);
+            @(negedge core_clk);
+            stream.hold_at = 16 * (block + 1);
+          end
+        join
+        wait_accepted(16 * block + 1);
+        taken_delay = (stream.accept_cycle[16 * block] - 0.5) * period_ns - last_access_start;
+        if (status[STATUS_IDLE] === 1'b1 && taken_delay < first_idle) first_idle = taken_delay;
+        if (status[STATUS_IDLE] === 1'b0 && taken_delay > last_busy) last_busy = taken_delay;
+        block++;
+      end
+
+      // The core samples in the cycle before the earliest first-beat edge that still reads idle
+      if (first_idle <= last_busy || first_idle - last_busy > period_ns + 0.001)
+        fail($sformatf("STATUS idle with the first beat from %0.3f ns, busy up to %0.3f ns", first_idle, last_busy));
+      measure(CROSS_SERVE, first_idle);
+
+      // Between blocks, with no beat offered, s_axis_tready follows the enable bit alone
+      wait_idle();
+      for (int value = 0; value < 2; value++) begin
+        set_enable(1'(value));
+        repeat (4) @(posedge core_clk);
+        if (s_axis_tready !== 1'(value) || tready_change < ctrl_write_time)
+          fail($sformatf("s_axis_tready %b after CTRL.enable was written %0d", s_axis_tready, value));
+        measure(CROSS_ENABLE, tready_change - ctrl_write_time);
+      end
+    end
+    stream.hold_at = MAX_STIM_BEATS;
+  endtask
+
+  // A CTRL.commit written at the given apb_clk edge after the release of a core reset, the
+  // 0th being the last edge before it. With pending set, another set has been committed before
+  // the reset and not taken. The first frame must be written at the new set or the previous one.
+  task automatic commit_at_reset_end(input bit pending, input int commit_edge, input real gap, input int read_edge,
+                                     output bit taken, output real commit_since, output real read_since,
+                                     output bit refused, output real ready_since);
+    logic [119:0] previous_set;
+    logic [119:0] next_set;
+    logic [31:0]  data;
+    logic         error;
+    realtime      commit_time;
+    realtime      rise;
+    int           edges_passed;
+    string        pending_text;
+
+    // Clean stop, and a set left pending when asked
+    set_enable(1'b0);
+    wait_idle();
+    sweep_sets += 2;
+    previous_set = set_in_use;
+    pending_text = "none pending";
+    if (pending) begin
+      pending_text = "another pending";
+      previous_set = sweep_set(sweep_sets - 1);
+      write_base_set(previous_set);
+      commit();
+      check_commit_pending();
+    end
+    next_set = sweep_set(sweep_sets);
+    assert_core_reset();
+    write_base_set(next_set);
+    set_enable(1'b1);
+    fabric.rebase(expected_set, next_set);
+    expected_set = next_set;
+    fabric.expect_either(0, fabric.headers - 1, next_set, previous_set);
+
+    @(posedge apb_clk);
+    fork
+      begin
+        repeat (commit_edge) @(posedge apb_clk);
+        commit();
+        commit_time = $realtime - apb.DRIVE_DELAY_NS;
+      end
+      begin
+        repeat (3) @(posedge apb_clk);
+        #(APB_PERIOD_NS - gap);
+        release_core_reset();
+        rise = $realtime;
+      end
+    join
+
+    // A STATUS read whose access phase starts at the given edge after the release
+    edges_passed = commit_time > rise ? commit_edge : 0;
+    repeat (read_edge - 3 - edges_passed) @(posedge apb_clk);
+    apb.access(1'b0, REG_STATUS, 32'd0, data, error);
+    read_since = last_access_start - rise;
+    refused = error === 1'b1;
+
+    // The commit written after the release does not move the offer, since one was made before
+    wait_complete();
+    if (release_ready_time < rise) fail("no rise of s_axis_tready seen after the core reset");
+    ready_since = release_ready_time - rise;
+    if (fabric.chosen_other < 0) fail("no palette record after the core reset");
+    taken = fabric.chosen_other == 0;
+    set_in_use = taken ? next_set : previous_set;
+    expected_set = set_in_use;
+    commit_since = commit_time - rise;
+    apb.expect_read(REG_CTRL, 32'h1, 32'hffff_ffff, "CTRL once the first frame after the reset took its set");
+    $display("%0t: commit %0.2f ns after core_rst_n rose, %0s, written at the %0s set", $realtime, commit_since,
+             pending_text, taken ? "new" : "previous");
+  endtask
+
+  // Commits at each apb_clk edge around the APB side's view of the reset end, with and without
+  // another commit pending, in each release group. The edge at which commits stop being taken
+  // as in reset pins that view, and the refused reads and s_axis_tready are timed from it.
+  task automatic reset_end_sweep();
+    bit  taken;
+    real commit_since;
+    real read_since;
+    bit  refused;
+    real ready_since;
+    real last_refused;
+    real first_served;
+    real last_taken;
+    real first_missed;
+    real ready [$];
+    for (int group = 0; group < RELEASE_GROUPS; group++) begin
+      set_apb_phase(release_phases[group]);
+      last_refused = -1.0e6;
+      first_served = 1.0e6;
+      ready.delete();
+      for (int pending = 0; pending < 2; pending++) begin
+        last_taken = -1.0e6;
+        first_missed = 1.0e6;
+        for (int commit_edge = 0; commit_edge < COMMIT_EDGES; commit_edge++) begin
+          int read_edge;
+          read_edge = commit_edge + 3 > 5 + commit_edge % 4 ? commit_edge + 3 : 5 + commit_edge % 4;
+          commit_at_reset_end(pending == 1, commit_edge, release_gaps[group], read_edge, taken, commit_since,
+                              read_since, refused, ready_since);
+          if (taken && commit_since > last_taken) last_taken = commit_since;
+          if (!taken && commit_since < first_missed) first_missed = commit_since;
+          if (refused && read_since > last_refused) last_refused = read_since;
+          if (!refused && read_since < first_served) first_served = read_since;
+          ready.push_back(ready_since);
+        end
+
+        // A commit is taken as in reset up to the edge at which the APB side sees the reset end,
+        // and at the next edge only if none was pending
+        pin_edge("commits around the end of a core reset", last_taken, first_missed);
+        reset_end_delay[group] = pending == 1 ? last_taken : last_taken - APB_PERIOD_NS;
+        measure(CROSS_RESET_END, reset_end_delay[group]);
+      end
+      pin_edge("core-side reads after a core reset", last_refused, first_served);
+      measure(CROSS_CORE_UP, last_refused - reset_end_delay[group]);
+      foreach (ready[i]) measure(CROSS_STREAM_UP, ready[i] - reset_end_delay[group]);
+    end
+  endtask
+
+  // Core resets alone with no commit since the APB reset, released as in the groups above.
+  // core_rst_n falls while a STATUS read waits, at offsets across its first two apb_clk cycles,
+  // and after the release a STATUS read starts its access phase at the fourth to seventh edge.
+  task automatic core_reset_sweep();
+    real         falls [0:RELEASE_GROUPS*READ_EDGES-1];
+    logic [31:0] data;
+    logic        error;
+    realtime     fall;
+    realtime     rise;
+    real         since;
+    real         last_refused;
+    real         first_served;
+    falls = '{0.03, 0.97, 0.4, 1.3, 0.2, 0.6, 1.05, 1.95, 0.8, 1.5, 1.7, 0.5};
+    for (int group = 0; group < RELEASE_GROUPS; group++) begin
+      set_apb_phase(release_phases[group]);
+      last_refused = -1.0e6;
+      first_served = 1.0e6;
+      for (int read_edge = 4; read_edge < 4 + READ_EDGES; read_edge++) begin
+        int step;
+        step = group * READ_EDGES + read_edge - 4;
+        fork
+          apb.access(1'b0, REG_STATUS, 32'd0, data, error);
+          begin
+            repeat (3) @(posedge apb_clk);
+            #(clear_of_core_edge($realtime + falls[step] * APB_PERIOD_NS) - $realtime);
+            core_rst_n = 1'b0;
+          end
+        join
+        fall = core_reset_fall;
+
+        // Refused unless the core's answer has reached the APB side before the reset
+        if (fall < last_access_start + APB_PERIOD_NS) begin
+          if (error !== 1'b1 || pslverr_rise < fall)
+            fail($sformatf("read not refused with core_rst_n falling %0.3f ns into its access phase",
+                           fall - last_access_start));
+          measure(CROSS_CORE_DOWN, pslverr_rise - fall);
+        end else if (error !== 1'b0 || data[STATUS_IDLE] !== 1'b1) begin
+          fail($sformatf("read refused or wrong (%h) with core_rst_n falling %0.3f ns into its access phase",
+                         data, fall - last_access_start));
+        end
+        repeat (3) @(posedge apb_clk);
+
+        release_before_apb_edge(release_gaps[group]);
+        rise = $realtime;
+        repeat (read_edge - 3) @(posedge apb_clk);
+        apb.access(1'b0, REG_STATUS, 32'd0, data, error);
+        since = last_access_start - rise;
+        if (error === 1'b1 && since > last_refused) last_refused = since;
+        if (error === 1'b0 && since < first_served) first_served = since;
+        wait_core_up();
+        if (release_ready_time < rise) fail("no rise of s_axis_tready seen after the core reset");
+        measure(CROSS_STREAM_UP_NO_COMMIT, release_ready_time - rise - reset_end_delay[group]);
+      end
+      pin_edge("core-side reads after a core reset", last_refused, first_served);
+      measure(CROSS_CORE_UP_NO_COMMIT, last_refused - reset_end_delay[group]);
+    end
+  endtask
+
+  task automatic test_crossings();
+    release_phases = '{0.03, 0.97, 0.5};
+    release_gaps = '{1.5 * period_ns, 2.0 * period_ns, 0.6 * APB_PERIOD_NS};
+    load_case("counts");
+    display.valid_percent = 20;
+    fabric.b_delay_max = 2;
+    power_on();
+    apb_reset_sweep();
+
+    // Frame 0 starts with the committed set, and its blocks then go one at a time
+    commit_first_frame();
+    stream.running = 1;
+    serve_and_enable_sweep();
+
+    // STATUS.idle through every frame end at the functional core_clk period
+    watch_frame_ends(1'b1);
+    wait_complete();
+    $display("%0t: %0d STATUS reads during frame-end stalls", $realtime, frame_end_reads);
+
+    // Commits around the end of a core reset, replaying the small case after each
+    set_enable(1'b0);
+    wait_idle();
+    set_in_use = frame_bases[0];
+    load_case("small");
+    sweep_base = frame_bases[0];
+    expected_set = frame_bases[0];
+    reset_end_sweep();
+
+    // An APB reset withdraws every commit, and the same releases then come without one
+    set_enable(1'b0);
+    wait_idle();
+    stream.running = 0;
+    @(posedge apb_clk);
+    #(0.3 * APB_PERIOD_NS);
+    apb_rst_n = 1'b0;
+    repeat (2) @(posedge apb_clk);
+    #(0.4 * APB_PERIOD_NS);
+    apb_rst_n = 1'b1;
+    repeat (4) @(posedge apb_clk);
+    set_enable(1'b1);
+    core_reset_sweep();
+
+    for (int c = 0; c < CROSSINGS; c++)
+      if (c != CROSS_COMMIT && crossing_count[c] == 0) fail($sformatf("%s was not measured", crossing_name[c]));
   endtask
 
   // Register map, base commits, errors and accesses during core reset
@@ -1105,12 +1772,17 @@ module fbc_tb;
     // This run slows core_clk fourfold, so that whole reads fit inside the stall.
     if (test_name == "collector") period_ns = 4.0 * period_ns;
     $display("test %s, seed %0d, core_clk period %0.3f ns", test_name, seed, period_ns);
+    set_crossing_bounds();
 
     fork
       forever #(period_ns / 2.0) core_clk = ~core_clk;
       begin
         #(3.37 + 0.11 * (seed % 7));
-        forever #(APB_PERIOD_NS / 2.0) apb_clk = ~apb_clk;
+        forever begin
+          apb_half_ns = APB_PERIOD_NS / 2.0 + apb_stretch_ns;
+          apb_stretch_ns = 0.0;
+          #(apb_half_ns) apb_clk = ~apb_clk;
+        end
       end
     join_none
 
@@ -1125,10 +1797,12 @@ module fbc_tb;
       "apb": test_apb();
       "commit": test_commit();
       "read_return": test_read_return();
+      "crossings": test_crossings();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
     if (display.returns_out == 0) fail("no read return was checked");
+    report_crossings();
     $display("%0t: %0d core cycles, %0d APB accesses, %0d read returns", $realtime, core_cycle,
              apb.accesses, display.returns_out);
     $display("BENCH PASS");

@@ -9,7 +9,7 @@ package fbc_tb_pkg;
   localparam int MAX_STIM_BEATS = 40960;
   localparam int MAX_BLOCKS = MAX_STIM_BEATS / 16;
   localparam int MAX_WRITE_LINES = 49152;
-  localparam int MAX_FRAMES = 64;
+  localparam int MAX_FRAMES = 192;
 
   // Register map
   localparam logic [11:0] REG_CTRL = 12'h000;
@@ -25,6 +25,10 @@ package fbc_tb_pkg;
   localparam logic [11:0] REG_BLOCK_COUNT = 12'h028;
   localparam logic [11:0] REG_FRAME_COUNT = 12'h02C;
   localparam logic [11:0] REG_PARAMS = 12'h030;
+
+  function automatic bit core_register(input logic [11:0] address);
+    return address inside {REG_STATUS, REG_ERROR, REG_ERROR_COUNT, REG_BLOCK_COUNT, REG_FRAME_COUNT};
+  endfunction
 
   // STATUS bits
   localparam int STATUS_IDLE = 0;

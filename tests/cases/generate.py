@@ -337,7 +337,9 @@ def halves_of(bases):
 
 
 COMMIT_FRAMES = 21
-COMMIT_PAIRS = 16
+COMMIT_OFFSETS = 16
+COMMIT_PHASES = 5
+COMMIT_PAIRS = COMMIT_OFFSETS * COMMIT_PHASES
 
 
 def differs(bases, other):
@@ -628,10 +630,15 @@ def readme(cases):
     ]
     for case, result in cases:
         codings = tally(result.blocks)
+        sizes = [len(f) for f in case.frames]
+        if len(sizes) > 4 and len(set(sizes)) == 1:
+            per_frame = f"{sizes[0]} each"
+        else:
+            per_frame = ", ".join(str(n) for n in sizes)
         lines += [
             f"   * - ``{case.name}``",
             f"     - {len(case.frames)}",
-            f"     - {', '.join(str(len(f)) for f in case.frames)}",
+            f"     - {per_frame}",
             f"     - {codings['raw']}",
             f"     - {codings['palette']}",
             f"     - {codings['zero']}",
@@ -705,7 +712,8 @@ def readme(cases):
             "keeps the bases of the first. Each pair's set differs in every register from all "
             "sets before it. The bench writes the commit of a pair's set around the first "
             "frame's start, and the second frame is then written at that set whichever frame "
-            "took it.",
+            f"took it. It sweeps {COMMIT_OFFSETS} commit times at each of {COMMIT_PHASES} "
+            "phases of ``apb_clk`` against ``core_clk``, one pair each.",
         ],
         "small": [
             "One frame of six blocks (indices 0x10 to 0x15): a solid colour, a gradient, "
