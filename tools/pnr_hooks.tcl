@@ -12,8 +12,8 @@ proc report_kept_layers {} {
 
 # Repair of timing and limits on the routed design, in rounds that each extract, repair and route
 # again. Returns the router's violations left.
-proc repair_routed {extract_args hold_margin hold_buffer_percent design_args} {
-  repair_routed_timing -rounds 3 -extract_args $extract_args -hold_margin $hold_margin \
+proc repair_routed {extract_args setup_margin hold_margin hold_buffer_percent design_args} {
+  repair_routed_timing -rounds 3 -extract_args $extract_args -setup_margin $setup_margin -hold_margin $hold_margin \
     -hold_args [list -max_buffer_percent $hold_buffer_percent] -design_args $design_args
   finish_route
 }
