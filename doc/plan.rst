@@ -634,7 +634,8 @@ only tightens the PDK's figures.
    * - Uncertainty
      - 30 ps setup, 8 ps hold
    * - Threshold voltage
-     - flops and clock buffers LVT, SLVT at most 32% of cells
+     - clock buffers LVT but for the largest drivers where LVT misses the clock slew limit,
+       SLVT at most 32% of cells
    * - Hold buffers
      - under 8% of cell area
 
@@ -643,8 +644,15 @@ Cycle budget
 
 A one-cycle path at SS gets the period less the uncertainty, the skew, the derate on the part of
 the clock tree that launch and capture do not share, and the derated clock-to-output and setup of
-an LVT scan flop. We take about 200 ps of the 300 ps insertion as unshared, since the common
-trunk is removed by path pessimism removal, and the late and early derates differ by 0.142 on it.
+the launching and capturing scan flops. We take about 200 ps of the 300 ps insertion as unshared,
+since the common trunk is removed by path pessimism removal, and the late and early derates
+differ by 0.142 on it.
+
+Synthesis maps every flop to LVT. Setup repair then changes each cell's threshold voltage by its
+slack, so a flop on a path with slack to spare ends in RVT, for its lower leakage. In final_24b
+5,716 of the 6,522 flops were RVT. The budget is therefore taken with an RVT scan flop, whose
+clock-to-output at SS is about 90 ps (SDFHx1 at 2 fF, against about 69 ps in LVT) and whose setup
+is about 22 ps. Where a path needs it, repair keeps the flop in LVT or returns it there.
 
 .. list-table::
    :header-rows: 1
@@ -660,19 +668,31 @@ trunk is removed by path pessimism removal, and the late and early derates diffe
      - -40
    * - Clock derate on about 200 ps unshared (1.092 - 0.95)
      - -28
-   * - Clock-to-output, LVT scan flop, 85 ps * 1.092
-     - -93
-   * - Setup, 25 ps * 1.092
-     - -27
+   * - Clock-to-output, RVT scan flop, 90 ps * 1.092
+     - -98
+   * - Setup, 22 ps * 1.092
+     - -24
    * - Left for logic and wire, derated
-     - 782
-   * - Left for logic and wire, underated (782 / 1.092)
-     - 716
+     - 780
+   * - Left for logic and wire, underated (780 / 1.092)
+     - 714
 
 We size the collector loop and the other one-cycle paths against 715 ps of underated logic and
 wire. Dividing by the cell derate is slightly pessimistic for wire, whose derate is 1.05. Placed
 timing at SS, with scan flops, clock gates, derates and uncertainty, must come within 50 ps of the
 period before the first full pass (see runs/).
+
+Setup repair stops where it reaches its aim, so a path that the repair left at zero on its own
+estimate ends wherever the routed wires put it. The collector's compare and search paths, about
+30 gates deep, lost 66 ps between two runs of the same netlist in this way. Setup repair
+therefore aims at 60 ps after the tree and on the global routes, and the ECO round aims at the
+same, so that sign-off at SS keeps at least 50 ps, 5% of the period (runs/closure_margins).
+
+The repairs of slew and load keep a fifth of the 80 ps data limit in hand, so they aim at 64 ps on
+the placement and on the global routes. On the global routes the setup repair takes buffers out of
+long nets that have slack to spare, and the hold repair adds buffers, after the design repair has
+run, so the design repair runs once more before detailed routing. Without that second pass the ECO
+round buffered the read-return bus with no margin, and one pin ended at 79.9 ps in final_24b.
 
 The port budgets are given in the interface specification. They count from the mean clock
 arrival at the port registers, with minimum delays of zero.
@@ -728,7 +748,12 @@ The compare array is a placement region directly above the pixel pins. It holds 
 encoder alone, that is its registers and the logic that feeds only them, so that each palette
 entry's flops sit beside its comparators. The four pixels fan out to 96 comparators at 24 entries,
 and the array is wire-bound. The region is sized for a cell density of 0.55, twice as wide as it
-is high, and centred on the south edge. The collector is placed freely beside it. In the first
+is high, and centred on the south edge. The collector is placed freely beside it. Left free, it
+does not always stay in one piece: in final_24b the placer put the table in the west and the counts
+and search in the east, about 70 um apart, while in final_24, with the same netlist, all of it lay
+west of the array. A region of its own west of the array, at a cell density of 0.65, overflowed
+global routing by 2,644 tracks next to the array (runs/closure_margins), so the collector stays
+free and its paths are held by the setup margin of the repairs. In the first
 routed run the region also held the collector, about 22,500 cells or half the design, which pushed
 the other units into the strip under the macros and left global routing 2,370 tracks over
 capacity (runs/first_route). The collector keeps one copy of its sampled pixel register for each
@@ -865,7 +890,8 @@ runs/trunk_pieces.
 Building the tree
 -----------------
 
-The tree is built from LVT buffers, without inverters, with a 16x buffer at the root. Its slew aim
+The tree is built from LVT buffers, without inverters, with a 16x buffer at the root, and only the
+sizing below may take a driver to SLVT. Its slew aim
 of 30 ps is well under the 50 ps limit, because the builder leaves some leaf nets over its aim.
 Three kinds of load are then placed by hand:
 
@@ -884,9 +910,27 @@ Three kinds of load are then placed by hand:
 3. Tree cells under an M6 strap. Such a cell cannot take its trunk net's via stack straight up
    from its pin, and the router would step aside on M5. These cells move to the nearest free rows
    beside the strap, once after the tree and again after setup and hold repair.
+4. Trunk pins under an M5 strap pair. The M5 straps run upright every 5.4 um, and a pin beneath
+   a pair cannot take V4, so the router runs along M4 to the next free M5 track, which is a trunk
+   wire below M6. After setup and hold repair each tree cell with such a pin slides along its row
+   by the fewest sites that clear every trunk pin of it by 0.1 um.
 
 Clock drivers whose loads see more than 35 ps of slew are then sized up, which keeps 15 ps of the
-limit for the routed wires.
+limit for the routed wires. The sizes run from BUFx4 to BUFx24 in LVT, then BUFx24 in SLVT. A
+driver that is already the largest gets a twin on its own input net, which takes the half of the
+loads that lies furthest along the net's longer side, so that both halves keep their depth in the
+tree. The root buffer is never split, because its twin would double the load on the clock pin's
+net. The placement estimate takes a trunk net's Steiner length, and on M6 and M7 around the
+straps the routed trunk nets came out up to half as long again. In final_24b three trunk buffer
+inputs were over the 50 ps limit at SS once routed (62.3 ps at most), while the placement
+estimate had put them at 45 ps. The drivers are therefore judged again on the global routes,
+after that stage's repairs, against 45 ps. On global routes the estimate came within a few ps of
+the routed slew on the longest trunk nets (runs/closure_margins).
+
+Sign-off's electrical check reads the SDC's clock-path limit, but the timer applies a clock-path
+limit only to an ideal clock, so with the tree propagated it holds the tree's pins to the 80 ps
+data limit. ``make check-clock-slew`` holds every pin of the clock networks to 50 ps at SS on
+sign-off's own layout and parasitics.
 
 Power grid
 ==========

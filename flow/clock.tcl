@@ -355,7 +355,7 @@ proc clock_tree_nets {} {
 # the trunk after it has sized it.
 proc size_clock_drivers {aim} {
   set sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-    BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+    BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx24_ASAP7_75t_SL}
   set resized 0
   foreach net [clock_tree_nets] {
     set driver [net_driver_iterm $net]
@@ -374,7 +374,183 @@ proc size_clock_drivers {aim} {
     if {$worst > $aim && $index >= 0 && $index < [llength $sizes] - 1} {
       replace_cell [$inst getName] [lindex $sizes [expr {$index + 1}]]
       incr resized
+    } elseif {$worst > $aim && $index == [llength $sizes] - 1
+              && [llength [[[input_iterm $inst] getNet] getBTerms]] == 0} {
+      split_clock_net $net
+      incr resized
     }
   }
   return $resized
+}
+
+# A driver already at the largest size gets a twin on the same input net, which takes the half
+# of the loads that lies furthest along the net's longer side. Both stay at the same level of the
+# tree, so the branches below keep their depth. The root buffer is never split, since a twin
+# would double the load on the clock pin's own net.
+proc split_clock_net {net} {
+  set block [ord::get_db_block]
+  set driver [[net_driver_iterm $net] getInst]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {[llength $loads] < 2} {
+    puts "Clock tree: [$net getName] has one load, so it is not split"
+    return
+  }
+  set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
+  set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  lassign [lrange [[output_iterm $driver] getAvgXY] 1 2] driver_x driver_y
+  set driver_at [expr {$axis == 1 ? $driver_x : $driver_y}]
+  set loads [lsort -integer -index $axis $loads]
+  set half [expr {[llength $loads] / 2}]
+  set low [lrange $loads 0 [expr {$half - 1}]]
+  set high [lrange $loads $half end]
+  set low_sum 0.0
+  foreach load $low {
+    set low_sum [expr {$low_sum + [lindex $load $axis]}]
+  }
+  set high_sum 0.0
+  foreach load $high {
+    set high_sum [expr {$high_sum + [lindex $load $axis]}]
+  }
+  set low_mean [expr {$low_sum / [llength $low]}]
+  set high_mean [expr {$high_sum / [llength $high]}]
+  set far [expr {abs($high_mean - $driver_at) >= abs($low_mean - $driver_at) ? $high : $low}]
+
+  set count 1
+  while {[$block findInst "[$driver getName]_twin$count"] != "NULL"} {
+    incr count
+  }
+  set name "[$driver getName]_twin$count"
+  set twin_net [odb::dbNet_create $block "[$net getName]_twin$count"]
+  $twin_net setSigType CLOCK
+  set twin [odb::dbInst_create $block [$driver getMaster] $name]
+  [input_iterm $twin] connect [[input_iterm $driver] getNet]
+  [output_iterm $twin] connect $twin_net
+  set x 0
+  set y 0
+  foreach load $far {
+    [lindex $load 0] disconnect
+    [lindex $load 0] connect $twin_net
+    set x [expr {$x + [lindex $load 1]}]
+    set y [expr {$y + [lindex $load 2]}]
+  }
+  $twin setLocation [expr {round(double($x) / [llength $far])}] [expr {round(double($y) / [llength $far])}]
+  $twin setPlacementStatus PLACED
+  puts "Clock tree: [$net getName] split, [llength $far] of [llength $loads] loads on $name"
+}
+
+# Tree cells with their trunk pins clear of the M5 straps
+# The M5 straps run upright, so a trunk pin under a strap pair cannot take V4 straight up and the
+# router steps along M4 to the next free M5 track. Such a cell slides along its row, by the fewest
+# sites that clear every trunk pin of it, and stays fixed while the legalizer places the rest.
+proc clear_trunk_pins_of_m5_straps {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {round(0.1 * $dbu)}]
+  set bands {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] == "M5"
+            && [$box yMax] - [$box yMin] >= 10 * $dbu} {
+          lappend bands [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}] [$box yMin] [$box yMax]]
+        }
+      }
+    }
+  }
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set rows [lmap row [$block getRows] {
+    set box [$row getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$row getOrient]
+  }]
+  set taken {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER} && ![[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+
+  set trunk [clock_trunk_nets]
+  set moved {}
+  set cells {}
+  foreach net $trunk {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isBlock]} {
+        dict lappend cells [$inst getName] $iterm
+      }
+    }
+  }
+  dict for {name iterms} $cells {
+    set inst [[lindex $iterms 0] getInst]
+    set box [$inst getBBox]
+    set offsets [lmap iterm $iterms {
+      set pin [$iterm getBBox]
+      list [expr {[$pin xMin] - [$box xMin]}] [expr {[$pin xMax] - [$box xMin]}]
+    }]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set y [$box yMin]
+    set clear_at {}
+    for {set step 0} {$step <= 40 && [llength $clear_at] == 0} {incr step} {
+      foreach x [list [expr {[$box xMin] + $step * $site_width}] [expr {[$box xMin] - $step * $site_width}]] {
+        set clear 1
+        foreach offset $offsets {
+          lassign $offset low high
+          foreach band $bands {
+            lassign $band band_x0 band_x1 band_y0 band_y1
+            if {$y < $band_y1 && $band_y0 < [$box yMax] && $x + $low < $band_x1 && $band_x0 < $x + $high} {
+              set clear 0
+            }
+          }
+        }
+        if {!$clear} {
+          continue
+        }
+        if {$step == 0} {
+          set clear_at none
+          break
+        }
+        set orient [row_orient $rows $x [expr {$x + $width}] $y]
+        if {$orient != "" && (![dict exists $taken $y] || ![overlaps [dict get $taken $y] $x [expr {$x + $width}]])} {
+          set clear_at $x
+          break
+        }
+      }
+    }
+    if {[llength $clear_at] == 0 || $clear_at == "none"} {
+      continue
+    }
+    lassign [$inst getLocation] origin_x origin_y
+    $inst setLocation [expr {$origin_x + $clear_at - [$box xMin]}] $origin_y
+    $inst setPlacementStatus PLACED
+    dict lappend taken $y [list $clear_at [expr {$clear_at + $width}]]
+    lappend moved $inst
+  }
+  if {[llength $moved] == 0} {
+    return 0
+  }
+  foreach inst $moved {
+    $inst setPlacementStatus FIRM
+  }
+  if {[catch {detailed_placement} message]} {
+    puts "Clock tree: legalizing with the slid tree cells fixed failed ($message), so they move too"
+    foreach inst $moved {
+      $inst setPlacementStatus PLACED
+    }
+    detailed_placement
+  }
+  foreach inst $moved {
+    $inst setPlacementStatus PLACED
+  }
+  return [llength $moved]
 }

@@ -28,12 +28,13 @@ set router_faults [router_violations]
 puts [format "ECO: setup %.1f ps, hold %.1f ps, %d slew and load violations, %d router violations before" \
   $setup_slack $hold_slack $limit_faults $router_faults]
 
-if {$setup_slack < 0 || $hold_slack < 0 || $limit_faults > 0 || $router_faults > 0} {
+set setup_margin $::env(SETUP_SLACK_MARGIN)
+if {$setup_slack < $setup_margin || $hold_slack < 0 || $limit_faults > 0 || $router_faults > 0} {
   # Repair on extracted wires, with the trunk rules kept on any net the repair adds
   remove_fillers
   set_routing_layers -signal M2-M7 -clock M6-M7
   apply_trunk_rules
-  if {[repair_routed $extract_args 2 $::env(HOLD_BUFFER_PERCENT) {}] > 0} {
+  if {[repair_routed $extract_args $setup_margin 2 $::env(HOLD_BUFFER_PERCENT) {}] > 0} {
     puts "ECO: router violations remain"
   }
   filler_placement $::env(FILL_CELLS)

@@ -15,7 +15,7 @@ FLOW_FLOORPLAN_FILES = $(FLOW_NETLIST) $(wildcard constraints/*.sdc constraints/
   flow/scan.tcl flow/post_floorplan.tcl flow/pdn.tcl
 FLOW_PLACE_FILES = flow/post_global_place.tcl flow/placement_checks.tcl
 FLOW_CTS_FILES = flow/pre_cts.tcl flow/post_cts.tcl flow/clock.tcl $(PNR_HOOKS) $(PNR_SETTINGS)
-FLOW_ROUTE_FILES = flow/pre_global_route.tcl flow/post_route_report.tcl flow/clock.tcl $(PNR_HOOKS)
+FLOW_ROUTE_FILES = flow/pre_global_route.tcl flow/post_global_route.tcl flow/post_route_report.tcl flow/clock.tcl $(PNR_HOOKS)
 FLOW_FINAL_FILES = flow/pre_final_report.tcl
 
 # A stage's stamp holds the hash of the previous stamp, the stage's files and
@@ -145,6 +145,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_STAMPS)/eco.sha2
 	  CONSTRAINTS_FILE=$(abspath flow/fbc_flow.sdc) FUNCTIONAL_SDC=$(abspath constraints/fbc_func.sdc) \
 	  DONT_USE_CELLS="$(call flow_setting,DONT_USE_CELLS)" FILL_CELLS="$(call flow_setting,FILL_CELLS)" \
 	  HOLD_BUFFER_PERCENT="$(call flow_setting,HOLD_BUFFER_PERCENT)" \
+	  SETUP_SLACK_MARGIN="$(call flow_setting,SETUP_SLACK_MARGIN)" \
 	  $(PNR_RUN) flow/eco.tcl > $(FLOW_WORK)/eco.log 2>&1 || { tail -20 $(FLOW_WORK)/eco.log; exit 1; }
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	mv $@.part $@

@@ -83,6 +83,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
   if {$resized == 0} {
     break
   }
+  global_connect
   detailed_placement
   estimate_parasitics -placement
 }
@@ -105,6 +106,7 @@ repair_timing_helper -setup
 repair_timing_helper -hold -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 detailed_placement
 puts "Clock tree: [clear_tree_cells_of_straps] tree cells moved off the M6 straps after repair"
+puts "Clock tree: [clear_trunk_pins_of_m5_straps] tree cells slid clear of the M5 straps after repair"
 check_placement -verbose
 
 # Tree and timing after repair
