@@ -19,7 +19,7 @@ HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,fbc.odb fbc.def grade.tcl $(HANDOFF
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_REPORT_CORNERS),reports/timing_$(mode)_$(corner).rpt)) \
   reports/timing_summary.txt)
 
-FLOW_HANDOFF_FILES = flow/handoff_sdc.tcl flow/handoff_check.tcl flow/timing_reports.tcl \
+FLOW_HANDOFF_FILES = flow/handoff_sdc.tcl flow/handoff_check.tcl flow/handoff_resolve.tcl flow/timing_reports.tcl \
   $(wildcard constraints/*.sdc constraints/*.tcl)
 $(eval $(call flow_stamp,handoff,views,HANDOFF,Handoff))
 
@@ -60,13 +60,20 @@ $(HANDOFF_DIR)/sdc/fbc_%.sdc: $(ECO_RESULTS)/6_final.odb $(foreach corner,$(VIEW
 
 # Each file read back by the open timer with the hand-off netlist and parasitics, the kit's
 # Liberty and the register files' alone. Any warning after the libraries, or a worst slack more
-# than 1 ps from the resolving session's, fails.
+# than 1 ps from that of the project's own constraints in the same timer on the same views, fails.
+# The resolving session's own figures are not the reference, because the layout tool and the
+# open timer place a port's reference pin up to 1.4 ps apart.
 $(HANDOFF_WORK)/check_%.log: $(HANDOFF_DIR)/sdc/fbc_%.sdc $(HANDOFF_DIR)/fbc.v \
-  $(foreach corner,$(VIEWS_CORNERS),$(HANDOFF_DIR)/fbc_$(corner).spef)
+  $(foreach corner,$(VIEWS_CORNERS),$(HANDOFF_DIR)/fbc_$(corner).spef) flow/handoff_resolve.tcl
+	CHECK_LIBERTY="$(call views_liberty,$(handoff_kit_corner))" CHECK_NETLIST=$(HANDOFF_DIR)/fbc.v \
+	  CHECK_SPEF=$(HANDOFF_DIR)/fbc_$(handoff_corner).spef SIGNOFF_ROLE=$(views_role_$(handoff_corner)) \
+	  CHECK_CONSTRAINTS=$(abspath constraints/fbc_$(handoff_mode).sdc) \
+	  sta -no_splash -exit flow/handoff_resolve.tcl > $(HANDOFF_WORK)/resolve_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/resolve_$*.log; exit 1; }
 	CHECK_LIBERTY="$(call views_liberty,$(handoff_kit_corner))" CHECK_NETLIST=$(HANDOFF_DIR)/fbc.v \
 	  CHECK_SPEF=$(HANDOFF_DIR)/fbc_$(handoff_corner).spef CHECK_SDC=$< \
-	  CHECK_SETUP=$$(awk '$$1 == "resolved:" { print $$5 }' $(HANDOFF_WORK)/sdc_$*.log) \
-	  CHECK_HOLD=$$(awk '$$1 == "resolved:" { print $$7 }' $(HANDOFF_WORK)/sdc_$*.log) \
+	  CHECK_SETUP=$$(awk '$$1 == "resolved:" { print $$3 }' $(HANDOFF_WORK)/resolve_$*.log) \
+	  CHECK_HOLD=$$(awk '$$1 == "resolved:" { print $$5 }' $(HANDOFF_WORK)/resolve_$*.log) \
 	  sta -no_splash -exit flow/handoff_check.tcl > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
 	@awk '/^handoff-check: libraries read/ { own = 1; next } own && /^Warning/ { print; found = 1 } \
 	  END { exit found }' $@.part || { echo "handoff-check: FAIL, warnings on reading $<"; exit 1; }
