@@ -10,6 +10,7 @@ include tools/pnr.mk
 include flow/flow.mk
 include flow/handoff.mk
 include tools/synth.mk
+include tools/mutants/mutants.mk
 include tools/sim.mk
 include scripts/check_grade.mk
 include scripts/checks.mk
