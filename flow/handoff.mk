@@ -98,10 +98,17 @@ $(HANDOFF_DIR)/reports/timing_summary.txt: $(HANDOFF_REPORTS)
 	{ printf '%-6s %-6s %-6s %10s %12s %10s\n' mode corner check "worst (ps)" "TNS (ps)" violating; \
 	  $(foreach report,$^,cat $(HANDOFF_WORK)/$(basename $(notdir $(report))).summary;) } > $@
 
-.PHONY: handoff
-handoff: $(HANDOFF_FILES) $(foreach pair,$(HANDOFF_PAIRS),$(HANDOFF_WORK)/check_$(pair).log)
+# The routed block first, then the views and the sessions of the hand-off four at a time, since
+# each session is single-threaded and they do not depend on one another
+HANDOFF_JOBS ?= 4
+
+.PHONY: handoff handoff-files
+handoff: $(ECO_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-files
 	@cat $(HANDOFF_DIR)/reports/timing_summary.txt
 	@ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/reports
+
+handoff-files: $(HANDOFF_FILES) $(foreach pair,$(HANDOFF_PAIRS),$(HANDOFF_WORK)/check_$(pair).log)
 
 # The hand-off constraints against a sign-off run: each mode at the slow and fast corner, on
 # sign-off's own parasitics of that corner, to within 1 ps of its worst setup and hold slack
