@@ -106,8 +106,11 @@ stays open until its covering run has passed and the row is marked closed.
        criterion 2.
      - Medium
      - Clock pins on M7.
-     - ``make check-trunk`` on the routed database
-     - closed, check-trunk on routed_24
+     - ``make check-trunk`` on the routed database, which accepts below M6 only via pads, access
+       steps of one track pitch and least-area patches at the trunk's pins (runs/trunk_pieces)
+     - the clock pins are on M7 and the first segment is on M7; open, since the router's ways
+       into the tree cells' pins leave 30 short wires below M6 on trunk nets
+       (runs/closure_margins)
    * - R11
      - At 36 entries the index buffer holds two blocks. A packer that reads after the mode
        decision finishes at t+37 while block b+2 overwrites from t+35, a stall of 3 to 4 cycles a
@@ -118,7 +121,7 @@ stays open until its covering run has passed and the row is marked closed.
        sub-blocks and the index buffer holds four blocks.
      - ``make check-entries``: every bench run at 48 entries, where an index word holds one
        sub-block and the index buffer two blocks, from copies of the RTL and bench with the size
-       changed and vectors made at that size. All eleven runs pass, and the workload gives
+       changed and vectors made at that size. All twelve runs pass, and the workload gives
        ``block_cycles`` 16.000 and ``raw_block_cycles`` 17.000.
      - closed, check-entries
    * - R12
@@ -151,9 +154,9 @@ stays open until its covering run has passed and the row is marked closed.
        it stays whole while the core can take it. An APB reset withdraws the pending commit.
      - ``test=commit``: shadow writes of each register alone right before the frame start,
        writes of all six back to back across it, an APB reset at seven offsets around it, and
-       the CTRL.commit write itself from 12 cycles before the frame start to 20 after it;
-       every frame must land at one whole set, the committed one at the earliest offset and the
-       previous one at the latest
+       the CTRL.commit write itself from 12 cycles before the frame start to 20 after it, at five
+       phases of ``apb_clk`` against ``core_clk``; every frame must land at one whole set, the
+       committed one at the earliest offset and the previous one at the latest
      - closed, bench
    * - R15
      - After a frame takes set A, a core reset clears the core's base sets. Software does not
@@ -164,7 +167,9 @@ stays open until its covering run has passed and the row is marked closed.
        side offers it again before the core accepts a block.
      - ``test=core_reset`` (the set is taken, then only another data base is written to the
        shadow set, then three core resets; each time the case comes out at set A. A fourth reset
-       with a new set committed while the core is held in reset comes out at the new set)
+       with a new set committed while the core is held in reset comes out at the new set);
+       ``test=crossings`` (a commit at every ``apb_clk`` edge around the APB side's view of a core
+       reset ending, 36 resets, each first frame at one whole set)
      - closed, bench
    * - R16
      - A frame that keeps the bases and redraws only some blocks writes its palette record over
