@@ -147,6 +147,77 @@ something is beside this table.
      - not read
      - not read
 
+   * - `closure_margins`_ (trial A)
+     - 24 entries, setup margin 60 ps, route-stage design repair, clock split at the tree step,
+       M5 slide
+     - GDS, sign-off clocks, slack, electrical
+     - +72.8
+     - 0
+     - +10.3
+     - none left after detailed routing
+     - not run
+     - not read
+     - not read
+
+   * - `closure_margins`_ (trial B)
+     - as A, root never split
+     - GDS, sign-off clocks, slack, electrical
+     - +88.2
+     - 0
+     - +10.0
+     - none left after detailed routing
+     - not run
+     - not read
+     - not read
+
+   * - `closure_margins`_ (trial C)
+     - as B, collector in a region (not taken)
+     - global route failed
+     - not read
+     - not read
+     - not read
+     - 2,644 tracks over capacity
+     - not run
+     - not read
+     - not read
+
+   * - `closure_margins`_ (trial D)
+     - as B, clock drivers judged on global routes, BUFx24 SLVT
+     - GDS, sign-off slack, electrical
+     - +80.3
+     - 0
+     - not read
+     - none left after detailed routing
+     - not run
+     - not read
+     - not read
+
+   * - `closure_margins`_ (trial E)
+     - as D, two free sites beside trunk cells (not taken)
+     - GDS, sign-off slack, electrical
+     - +69.4
+     - 0
+     - not read
+     - none left after detailed routing
+     - not run
+     - not read
+     - not read
+
+   * - `closure_margins`_ (closure_record)
+     - trial D, views, hand-off and whole sign-off with --record
+     - GDS, whole sign-off (SIGNOFF PASS), own checks (check-trunk and check-clock fail)
+     - +80.3
+     - 0
+     - +5.8
+     - none left after detailed routing
+     - 0
+     - 45,835 placed
+     - 6,447 cells, 1,319 macros
+
+Records of work that was not a run of the flow: `trunk_pieces`_ (the trunk pieces below M6 and the
+check's tolerances), `handoff_views`_ (the hand-off set and its SDC) and `mutant_equivalence`_
+(proofs of the surviving mutants).
+
 .. _trial_synthesis: trial_synthesis.rst
 .. _first_placement: first_placement.rst
 .. _cell_choice: cell_choice.rst
@@ -158,3 +229,7 @@ something is beside this table.
 .. _skew_closed: skew_closed.rst
 .. _final_24b: final_24b.rst
 .. _slew_margin_trial: slew_margin_trial.rst
+.. _closure_margins: closure_margins.rst
+.. _trunk_pieces: trunk_pieces.rst
+.. _handoff_views: handoff_views.rst
+.. _mutant_equivalence: mutant_equivalence.rst

@@ -1,5 +1,5 @@
 Closure margins: data slew, clock slew and setup at SS
-=====================================================
+======================================================
 
 final_24b signed off with nothing pending, but with a data pin at 79.94 ps against the 80 ps limit,
 four faults left in the flow's own count after its ECO round, and +26.7 ps of setup where final_24
@@ -19,24 +19,37 @@ Data slew
 
 The ten worst data pins at SS in final_24b lie on four nets:
 
-=========================  ===================================  =====  ======  ========================
-Pins (slew, ps)            Driver                               Loads  Routed  Cause
-=========================  ===================================  =====  ======  ========================
-``load_slew64628/A``       ``load_slew65757``, BUFx2 LVT         1     57.0 um  ECO repeater on the
-(79.9)                                                                         read-return bus; 21.6 um
-                                                                               apart, routed round the
-                                                                               top of the compare array
-                                                                               on M3 to M7 (19 um on M3)
-``_42359_/B2``, ``B3``,    ``palette_value[18][3]``, SDFHx1 RVT  5     6.3 um  an RVT flop driving five
-``palette_value[18][1]``                                                       loads on M2 to M4
-``/SI``, ``_43972_/A``,
-``load_slew53066/A``
-(72.3)
-``rebuffer59275/A``        ``load_slew54022``, BUFx5 RVT         1     54.8 um  long net, 20.7 um on M6
-(71.7)
-``_59295_/A2``, ``A3``,    ``rebuffer60111``, BUFx2 LVT         10     27.3 um  ten loads on a BUFx2
-``_59141_/A2`` (71.4)
-=========================  ===================================  =====  ======  ========================
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 8 10 30
+
+   * - Pins (slew at SS)
+     - Driver
+     - Loads
+     - Routed
+     - Cause
+   * - ``load_slew64628/A`` (79.9 ps)
+     - ``load_slew65757``, BUFx2 LVT
+     - 1
+     - 57.0 um
+     - ECO repeater on the read-return bus; its ends are 21.6 um apart, and the route goes round
+       the top of the compare array on M3 to M7, 19 um of it on M3
+   * - ``_42359_/B2`` and ``B3``, ``palette_value[18][1]/SI``, ``_43972_/A``,
+       ``load_slew53066/A`` (72.3 ps)
+     - ``palette_value[18][3]``, SDFHx1 RVT
+     - 5
+     - 6.3 um
+     - an RVT flop driving five loads on M2 to M4
+   * - ``rebuffer59275/A`` (71.7 ps)
+     - ``load_slew54022``, BUFx5 RVT
+     - 1
+     - 54.8 um
+     - long net, 20.7 um of it on M6
+   * - ``_59295_/A2`` and ``A3``, ``_59141_/A2`` (71.4 ps)
+     - ``rebuffer60111``, BUFx2 LVT
+     - 10
+     - 27.3 um
+     - ten loads on a BUFx2
 
 ``load_slew65757`` and the two buffers before it were added by the ECO round, whose repair of slew
 and load aims at the limit itself. The nets that it had to repair came from the route stage: its
@@ -148,21 +161,59 @@ Unit                final_24b                   trial D
 Trials
 ------
 
-=====  ============================================  =======  =====  ======  =======  ======
-Trial  Change over final_24b                          Setup    Hold   Worst   Worst    Trunk
-                                                      SS       FF     data    clock    wires
-                                                                      slew    slew     below
-                                                                                       M6
-=====  ============================================  =======  =====  ======  =======  ======
---     none (final_24b rebuilt)                      +26.7    +10.2  79.9    62.3     50
-A      setup margin, route-stage design repair,      +72.8    +10.3  71.1    66.8     34
-       split at the tree step, M5 slide
-B      A, but no split of the root                   +88.2    +10.0  69.1    51.0     33
-C      B with the collector region                   global routing failed
-D      B, drivers judged on global routes at 45 ps,  +80.3    n/r    72.6    46.3     30
-       BUFx24 SLVT as the last size
-E      D with two free sites beside trunk cells      +69.4    n/r    71.0    46.3     35
-=====  ============================================  =======  =====  ======  =======  ======
+.. list-table::
+   :header-rows: 1
+   :widths: 7 45 10 8 10 10 10
+
+   * - Trial
+     - Change over final_24b
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Worst data slew (ps)
+     - Worst clock slew (ps)
+     - Trunk wires below M6
+   * - --
+     - none (final_24b rebuilt)
+     - +26.7
+     - +10.2
+     - 79.9
+     - 62.3
+     - 50
+   * - A
+     - setup margin, route-stage design repair, split at the tree step, M5 slide
+     - +72.8
+     - +10.3
+     - 71.1
+     - 66.8
+     - 34
+   * - B
+     - A, but no split of the root
+     - +88.2
+     - +10.0
+     - 69.1
+     - 51.0
+     - 33
+   * - C
+     - B with the collector region
+     - global routing failed
+     - 
+     - 
+     - 
+     - 
+   * - D
+     - B, drivers judged on global routes at 45 ps, BUFx24 SLVT as the last size
+     - +80.3
+     - n/r
+     - 72.6
+     - 46.3
+     - 30
+   * - E
+     - D with two free sites beside trunk cells
+     - +69.4
+     - n/r
+     - 71.0
+     - 46.3
+     - 35
 
 Trial A split the root buffer at the tree step, which put a second BUFx24 input on the clock
 pin's net and raised both to 66 ps, so B never splits the root. In B the clock skew was 39.4 ps
