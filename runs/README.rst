@@ -214,6 +214,18 @@ something is beside this table.
      - 45,835 placed
      - 6,447 cells, 1,319 macros
 
+   * - `release_1.0`_
+     - closure_record's flow at commit 99cb0be, fresh clone, empty build folder, ``make release``
+     - GDS, hand-off set, whole sign-off under the release bars (SIGNOFF PASS), own checks
+       (check-trunk and check-clock fail)
+     - +80.3
+     - 0
+     - +5.8
+     - none left after detailed routing
+     - 0
+     - 45,835 placed
+     - 6,447 cells, 1,319 macros
+
 Records of work that was not a run of the flow: `trunk_pieces`_ (the trunk pieces below M6 and the
 check's tolerances), `handoff_views`_ (the hand-off set and its SDC) and `mutant_equivalence`_
 (proofs of the surviving mutants).
@@ -230,6 +242,7 @@ check's tolerances), `handoff_views`_ (the hand-off set and its SDC) and `mutant
 .. _final_24b: final_24b.rst
 .. _slew_margin_trial: slew_margin_trial.rst
 .. _closure_margins: closure_margins.rst
+.. _release_1.0: release_1.0.rst
 .. _trunk_pieces: trunk_pieces.rst
 .. _handoff_views: handoff_views.rst
 .. _mutant_equivalence: mutant_equivalence.rst
