@@ -213,6 +213,24 @@ proc overlaps {spans x0 x1} {
   return 0
 }
 
+# A cell placed with the lower left corner of its outline at x and y. The location that the
+# database takes is the origin of the cell before it is turned, which for a mirrored cell lies at
+# another corner.
+proc place_cell {inst x y orient} {
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  set box [$inst getBBox]
+  $inst setLocation [expr {2 * $x - [$box xMin]}] [expr {2 * $y - [$box yMin]}]
+}
+
+# Orientation of a cell in a row of the given orientation, mirrored as before
+proc orient_in_row {inst row_orient} {
+  if {[$inst getOrient] in {MY R180}} {
+    return [dict get {R0 MY MX R180} $row_orient]
+  }
+  return $row_orient
+}
+
 # Orientation of the row that starts at height y and spans x0 to x1, or nothing
 proc row_orient {rows x0 x1 y} {
   foreach row $rows {
@@ -293,8 +311,7 @@ proc clear_tree_cells_of_straps {} {
       }
       if {[llength $spot] > 0} {
         lassign $spot x y orient
-        $inst setOrient $orient
-        $inst setLocation $x $y
+        place_cell $inst $x $y [orient_in_row $inst $orient]
         $inst setPlacementStatus PLACED
         dict lappend taken $y [list $x [expr {$x + $width}]]
         lappend moved $inst
@@ -553,4 +570,421 @@ proc clear_trunk_pins_of_m5_straps {} {
     $inst setPlacementStatus PLACED
   }
   return [llength $moved]
+}
+
+# Latest arrival and slew at each register clock pin of the core clock, by the buffer that
+# drives it
+proc clock_sink_groups {} {
+  set groups {}
+  foreach pin [all_registers -clock_pins -clock [get_clocks core_clk]] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm == "NULL" || [$iterm getNet] == "NULL" || [is_tree_input $iterm]} {
+      continue
+    }
+    set driver [net_driver_iterm [$iterm getNet]]
+    if {$driver == "NULL"} {
+      continue
+    }
+    dict lappend groups [[$driver getInst] getName] $pin
+  }
+  return $groups
+}
+
+proc sink_span {pins} {
+  set low 1e9
+  set high -1e9
+  set slew 0.0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    set low [expr {min($low, $arrival)}]
+    set high [expr {max($high, $arrival)}]
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  list $low $high $slew
+}
+
+# Vt of the tree buffers set by the arrival at their registers
+# The trunk drivers that are sized, made SLVT or split on global routes are changed after the
+# tree builder has balanced the tree, so their subtrees arrive early. The delay is taken where the
+# early subtrees leave the trunk: the leaf buffer of the earliest registers goes one Vt slower, or
+# the buffer above it where the leaf can go no further, and the latest a Vt faster in the same way,
+# as long as the whole subtree stays inside the spread and its clock slew stays under the aim.
+# A Vt swap keeps the cell's footprint and pins, so the routing stays valid.
+proc balance_clock_leaves {slew_aim} {
+  set block [ord::get_db_block]
+  set slower {SL L L R R R}
+  set faster {R L L SL SL SL}
+  set groups [clock_sink_groups]
+
+  # Buffers above each leaf, up to the first one that is no buffer or is fed from a port
+  set ancestors {}
+  set below {}
+  dict for {name pins} $groups {
+    set chain {}
+    set inst [$block findInst $name]
+    while {$inst != "NULL" && [regexp {^BUF} [[$inst getMaster] getName]]} {
+      set input_net [[input_iterm $inst] getNet]
+      if {[llength [$input_net getBTerms]] > 0} {
+        break
+      }
+      lappend chain [$inst getName]
+      dict lappend below [$inst getName] $name
+      set driver [net_driver_iterm $input_net]
+      set inst [expr {$driver == "NULL" ? "NULL" : [$driver getInst]}]
+    }
+    dict set ancestors $name $chain
+  }
+  set spans {}
+  dict for {name pins} $groups {
+    dict set spans $name [sink_span $pins]
+  }
+
+  set stuck {}
+  set swaps 0
+  set start ""
+  for {set step 0} {$step < 1000} {incr step} {
+    set low 1e9
+    set high -1e9
+    set earliest ""
+    set latest ""
+    dict for {name span} $spans {
+      lassign $span group_low group_high
+      if {$group_low < $low} {
+        set low $group_low
+        set earliest $name
+      }
+      if {$group_high > $high} {
+        set high $group_high
+        set latest $name
+      }
+    }
+    if {$start == ""} {
+      set start [expr {$high - $low}]
+    }
+    set moved 0
+    foreach {leaf side} [list $earliest early $latest late] {
+      foreach name [dict get $ancestors $leaf] {
+        if {[dict exists $stuck $name,$side]} {
+          continue
+        }
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF[^_]*)_ASAP7_75t_(SL|L|R)$} $master -> base vt]} {
+          dict set stuck $name,$side 1
+          continue
+        }
+        set next [dict get [expr {$side == "early" ? $slower : $faster}] $vt]
+        if {$next == $vt} {
+          dict set stuck $name,$side 1
+          continue
+        }
+        replace_cell $name ${base}_ASAP7_75t_$next
+        set new_spans {}
+        set new_low 1e9
+        set new_high -1e9
+        set new_slew 0.0
+        foreach group [dict get $below $name] {
+          set span [sink_span [dict get $groups $group]]
+          dict set new_spans $group $span
+          set new_low [expr {min($new_low, [lindex $span 0])}]
+          set new_high [expr {max($new_high, [lindex $span 1])}]
+          set new_slew [expr {max($new_slew, [lindex $span 2])}]
+        }
+        foreach iterm [[[output_iterm $inst] getNet] getITerms] {
+          if {[$iterm isInputSignal]} {
+            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set new_slew [expr {max($new_slew, [get_property $pin slew_max])}]
+          }
+        }
+        if {$new_slew > $slew_aim || ($side == "early" && $new_high > $high) || ($side == "late" && $new_low < $low)} {
+          replace_cell $name $master
+          dict set stuck $name,$side 1
+          continue
+        }
+        set spans [dict merge $spans $new_spans]
+        incr swaps
+        set moved 1
+        break
+      }
+    }
+    if {!$moved} {
+      break
+    }
+  }
+  puts [format "Clock tree: %d tree buffers swapped in Vt, register clock spread %.1f to %.1f ps" \
+    $swaps $start [expr {$high - $low}]]
+  return $swaps
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Pins of one trunk net kept apart
+# The router joins two pins of a trunk net that lie within a few tracks of each other on M2 or
+# M3, below the trunk layers, since their routing guides overlap there. Such a cell moves to the
+# nearest spot where every pin of its trunk nets stands at least the given distance from the other
+# pins of those nets, clear of the M6 straps and with its trunk pins clear of the M5 straps.
+# Cells named in forced move in any case, to another row, along their own row or two rows away
+# or more as given, and to none of the places listed with them.
+proc keep_trunk_pins_apart {least {forced {}}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set least [expr {round($least * $dbu)}]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set rows [lmap row [$block getRows] {
+    set box [$row getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$row getOrient]
+  }]
+  set m6_margin [expr {round(0.4 * $dbu)}]
+  set m6_bands [strap_bands M6]
+  set m5_margin [expr {round(0.1 * $dbu)}]
+  set m5_bands {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] == "M5" && [$box yMax] - [$box yMin] >= 10 * $dbu} {
+          lappend m5_bands [list [expr {[$box xMin] - $m5_margin}] [expr {[$box xMax] + $m5_margin}] [$box yMin] [$box yMax]]
+        }
+      }
+    }
+  }
+  set taken {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER} && ![[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+  # The other tree cells stay put while the legalizer runs, so a spot must clear them too
+  set tree_spans {}
+  foreach net [clock_trunk_nets] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        dict set tree_spans [$inst getName] [list [$box yMin] [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  dict for {name span} $tree_spans {
+    lassign $span y x0 x1
+    dict lappend taken $y [list $x0 $x1]
+  }
+
+  # Pin centres of each trunk net
+  set trunk [clock_trunk_nets]
+  set trunk_names {}
+  foreach net $trunk {
+    dict set trunk_names [$net getName] 1
+  }
+  set moved {}
+  foreach net $trunk {
+    set iterms [lmap iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} continue
+      set iterm
+    }]
+    foreach iterm $iterms {
+      if {![$iterm isInputSignal] || [dict exists $moved [[$iterm getInst] getName]]} {
+        continue
+      }
+      lassign [pin_centre $iterm] x y
+      set move ""
+      set avoid {}
+      if {[dict exists $forced [[$iterm getInst] getName]]} {
+        lassign [dict get $forced [[$iterm getInst] getName]] move avoid
+      }
+      set close [expr {$move != ""}]
+      foreach other $iterms {
+        if {[$other getInst] == [$iterm getInst]} {
+          continue
+        }
+        lassign [pin_centre $other] other_x other_y
+        if {abs($other_x - $x) < $least && abs($other_y - $y) < $least} {
+          set close 1
+          break
+        }
+      }
+      if {!$close} {
+        continue
+      }
+
+      # Every other pin of the cell's trunk nets, and the cell's own trunk pins relative to it
+      set inst [$iterm getInst]
+      set box [$inst getBBox]
+      set width [expr {[$box xMax] - [$box xMin]}]
+      set others {}
+      set own {}
+      foreach cell_iterm [$inst getITerms] {
+        set cell_net [$cell_iterm getNet]
+        if {$cell_net == "NULL" || ![dict exists $trunk_names [$cell_net getName]]} {
+          continue
+        }
+        lassign [pin_centre $cell_iterm] pin_x pin_y
+        set pin_box [$cell_iterm getBBox]
+        lappend own [list [expr {$pin_x - [$box xMin]}] [expr {$pin_y - [$box yMin]}] \
+          [expr {[$pin_box xMin] - [$box xMin]}] [expr {[$pin_box xMax] - [$box xMin]}]]
+        foreach other [$cell_net getITerms] {
+          if {[$other getInst] != $inst && ![[[$other getInst] getMaster] isBlock]} {
+            lappend others [pin_centre $other]
+          }
+        }
+      }
+
+      # Nearest spot first
+      set spots {}
+      foreach row_step {0 1 -1 2 -2 3 -3 4 -4} {
+        for {set step -80} {$step <= 80} {incr step} {
+          lappend spots [list [expr {abs($step) * $site_width + abs($row_step) * $row_height}] $step $row_step]
+        }
+      }
+      set found {}
+      foreach spot [lsort -integer -index 0 $spots] {
+        lassign $spot cost step row_step
+        if {$move == "row" && $row_step == 0 || $move == "site" && ($row_step != 0 || $step == 0)
+            || $move == "far" && abs($row_step) < 2} {
+          continue
+        }
+        set spot_x [expr {[$box xMin] + $step * $site_width}]
+        set spot_y [expr {[$box yMin] + $row_step * $row_height}]
+        if {[list $spot_x $spot_y] in $avoid} {
+          continue
+        }
+        set orient [row_orient $rows $spot_x [expr {$spot_x + $width}] $spot_y]
+        set row_taken {}
+        if {[dict exists $taken $spot_y]} {
+          set own_span [list [$box xMin] [$box xMax]]
+          foreach span [dict get $taken $spot_y] {
+            if {$spot_y != [$box yMin] || $span != $own_span} {
+              lappend row_taken $span
+            }
+          }
+        }
+        if {$orient == "" || [overlaps $row_taken $spot_x [expr {$spot_x + $width}]]} {
+          continue
+        }
+        set ok 1
+        foreach band $m6_bands {
+          lassign $band low high
+          if {$spot_y < $high + $m6_margin && $spot_y + [$box yMax] - [$box yMin] > $low - $m6_margin} {
+            set ok 0
+          }
+        }
+        foreach pin $own {
+          lassign $pin offset_x offset_y low high
+          set pin_x [expr {$spot_x + $offset_x}]
+          set pin_y [expr {$spot_y + $offset_y}]
+          foreach band $m5_bands {
+            lassign $band band_x0 band_x1 band_y0 band_y1
+            if {$spot_y < $band_y1 && $band_y0 < $spot_y + [$box yMax] - [$box yMin]
+                && $spot_x + $low < $band_x1 && $band_x0 < $spot_x + $high} {
+              set ok 0
+            }
+          }
+          foreach other $others {
+            lassign $other other_x other_y
+            if {abs($other_x - $pin_x) < $least && abs($other_y - $pin_y) < $least} {
+              set ok 0
+            }
+          }
+        }
+        if {$ok} {
+          set found [list $spot_x $spot_y $orient]
+          break
+        }
+      }
+      if {[llength $found] == 0} {
+        puts "Clock tree: no spot found for [$inst getName] away from the other pins of its trunk nets"
+        continue
+      }
+      lassign $found spot_x spot_y orient
+      place_cell $inst $spot_x $spot_y [orient_in_row $inst $orient]
+      $inst setPlacementStatus FIRM
+      dict lappend taken $spot_y [list $spot_x [expr {$spot_x + $width}]]
+      dict set moved [$inst getName] $inst
+    }
+  }
+  if {[dict size $moved] == 0} {
+    return 0
+  }
+
+  # The other tree cells stay where they are, so that the legalizer moves only data cells
+  set held {}
+  foreach net $trunk {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] == "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+      }
+    }
+  }
+  if {[catch {detailed_placement} message]} {
+    puts "Clock tree: legalizing with the moved tree cells fixed failed ($message), so they move too"
+    foreach inst $held {
+      $inst setPlacementStatus PLACED
+    }
+    dict for {name inst} $moved {
+      $inst setPlacementStatus PLACED
+    }
+    detailed_placement
+  }
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  dict for {name inst} $moved {
+    $inst setPlacementStatus PLACED
+  }
+  return [dict size $moved]
+}
+
+# Clock gates turned to face their loads
+# A clock gate's output pin lies beside its clock pin, so when its loads lie past the clock pin
+# the output's M6 wire runs over the clock pin and takes the track that the clock pin's via stack
+# needs. Such a cell is mirrored, which keeps its footprint and rails.
+proc face_clock_gates_to_loads {} {
+  set flipped 0
+  foreach net [clock_trunk_nets] {
+    set driver [net_driver_iterm $net]
+    if {$driver == "NULL" || ![regexp {^ICG} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    if {[faces_away_from_loads [$driver getInst]]} {
+      mirror_cell [$driver getInst]
+      incr flipped
+    }
+  }
+  return $flipped
+}
+
+# Whether a cell's output pin lies on the other side of its centre from the mean of its loads
+proc faces_away_from_loads {inst} {
+  set output [output_iterm $inst]
+  if {$output == "NULL" || [$output getNet] == "NULL"} {
+    return 0
+  }
+  set sum 0.0
+  set count 0
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set sum [expr {$sum + [lindex [pin_centre $iterm] 0]}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return 0
+  }
+  set box [$inst getBBox]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  expr {([lindex [pin_centre $output] 0] - $centre) * ($sum / $count - $centre) < 0}
+}
+
+proc mirror_cell {inst} {
+  set box [$inst getBBox]
+  place_cell $inst [$box xMin] [$box yMin] [dict get {R0 MY MY R0 MX R180 R180 MX} [$inst getOrient]]
 }

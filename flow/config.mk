@@ -79,7 +79,12 @@ export TNS_END_PERCENT = 100
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_route_report.tcl
+# The trunk is routed alone first and its pieces below M6 are judged by the project's trunk
+# check, which reads the cell views of every Vt.
+export TRUNK_CHECK_LEFS = $(foreach flavor,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+  $(ADDITIONAL_LEFS)
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_detail_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_detail_route.tcl
 
 # Final reports
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final_report.tcl

@@ -1,6 +1,7 @@
 # ECO round on the routed block for the timing and router violations that the flow left
 
 source [file join [file dirname [info script]] clock.tcl]
+source [file join [file dirname [info script]] trunk_route.tcl]
 set platform $::env(PLATFORM_DIR)
 
 # Both corners, setup at the slow one and hold at the fast one
@@ -21,6 +22,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 # What the flow left
 set extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 extract_for_timing {*}$extract_args
+
+# Leaf buffers balanced again on extracted wires
+balance_clock_leaves 47
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 set limit_faults [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
@@ -34,9 +38,13 @@ if {$setup_slack < $setup_margin || $hold_slack < 0 || $limit_faults > 0 || $rou
   remove_fillers
   set_routing_layers -signal M2-M7 -clock M6-M7
   apply_trunk_rules
+
+  # The trunk keeps its routing while the repairs are routed
+  hold_trunk_in_place
   if {[repair_routed $extract_args $setup_margin 2 $::env(HOLD_BUFFER_PERCENT) {}] > 0} {
     puts "ECO: router violations remain"
   }
+  release_trunk_in_place
   filler_placement $::env(FILL_CELLS)
   global_connect
   extract_for_timing {*}$extract_args

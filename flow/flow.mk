@@ -15,7 +15,8 @@ FLOW_FLOORPLAN_FILES = $(FLOW_NETLIST) $(wildcard constraints/*.sdc constraints/
   flow/scan.tcl flow/post_floorplan.tcl flow/pdn.tcl
 FLOW_PLACE_FILES = flow/post_global_place.tcl flow/placement_checks.tcl
 FLOW_CTS_FILES = flow/pre_cts.tcl flow/post_cts.tcl flow/clock.tcl $(PNR_HOOKS) $(PNR_SETTINGS)
-FLOW_ROUTE_FILES = flow/pre_global_route.tcl flow/post_global_route.tcl flow/post_route_report.tcl flow/clock.tcl $(PNR_HOOKS)
+FLOW_ROUTE_FILES = flow/pre_global_route.tcl flow/post_global_route.tcl flow/post_route_report.tcl flow/clock.tcl scripts/check_trunk.py \
+  flow/trunk_route.tcl flow/pre_detail_route.tcl flow/post_detail_route.tcl $(PNR_HOOKS)
 FLOW_FINAL_FILES = flow/pre_final_report.tcl
 
 # A stage's stamp holds the hash of the previous stamp, the stage's files and
@@ -135,7 +136,7 @@ views: $(VIEWS_DIR)/fbc.gds $(VIEWS_DIR)/fbc.lef $(VIEWS_DIR)/fbc.v $(VIEWS_DIR)
 # report and GDS the flow then writes as for the base variant
 flow_setting = $(shell $(FLOW_MAKE) print-$(1) | sed -n 's/^$(1): //p')
 
-FLOW_ECO_FILES = flow/eco.tcl flow/clock.tcl flow/query.tcl $(PNR_HOOKS)
+FLOW_ECO_FILES = flow/eco.tcl flow/clock.tcl flow/trunk_route.tcl flow/query.tcl $(PNR_HOOKS)
 $(eval $(call flow_stamp,eco,final,ECO,ECO))
 
 $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_STAMPS)/eco.sha256

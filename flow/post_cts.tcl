@@ -105,8 +105,10 @@ report_clock_skew -hold -scenes fast
 repair_timing_helper -setup
 repair_timing_helper -hold -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 detailed_placement
+puts "Clock tree: [face_clock_gates_to_loads] clock gates mirrored to face their loads"
 puts "Clock tree: [clear_tree_cells_of_straps] tree cells moved off the M6 straps after repair"
 puts "Clock tree: [clear_trunk_pins_of_m5_straps] tree cells slid clear of the M5 straps after repair"
+puts "Clock tree: [keep_trunk_pins_apart 2.0] tree cells moved away from other pins of their trunk nets"
 check_placement -verbose
 
 # Tree and timing after repair

@@ -32,4 +32,21 @@ for {set pass 0} {$pass < 3} {incr pass} {
   estimate_parasitics -global_routing
 }
 
+# Tree cells placed again around the final drivers
+# Sizing and splitting move tree cells, so they are cleared of the straps and of each other again
+# before the trunk is routed.
+global_route -start_incremental
+puts "Clock tree: [face_clock_gates_to_loads] clock gates mirrored to face their loads"
+puts "Clock tree: [clear_tree_cells_of_straps] tree cells moved off the M6 straps on global routes"
+puts "Clock tree: [clear_trunk_pins_of_m5_straps] tree cells slid clear of the M5 straps on global routes"
+puts "Clock tree: [keep_trunk_pins_apart 2.0] tree cells moved away from other pins of their trunk nets"
+global_connect
+global_route -end_incremental
+
+# Balance with the final drivers
+estimate_parasitics -global_routing
+balance_clock_leaves 45
+report_clock_skew -scenes slow
+report_clock_skew -hold -scenes fast
+
 source [file join [file dirname [info script]] post_route_report.tcl]
