@@ -108,9 +108,8 @@ stays open until its covering run has passed and the row is marked closed.
      - Clock pins on M7.
      - ``make check-trunk`` on the routed database, which accepts below M6 only via pads, access
        steps of one track pitch and least-area patches at the trunk's pins (runs/trunk_pieces)
-     - the clock pins are on M7 and the first segment is on M7; open, since the router's ways
-       into the tree cells' pins leave 30 short wires below M6 on trunk nets
-       (runs/closure_margins)
+     - closed, check-trunk passes on closure_record_1.1: the clock pins and the first segment
+       are on M7, and the trunk is routed ahead of the signal nets (runs/trunk_first)
    * - R11
      - At 36 entries the index buffer holds two blocks. A packer that reads after the mode
        decision finishes at t+37 while block b+2 overwrites from t+35, a stall of 3 to 4 cycles a

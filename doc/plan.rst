@@ -879,7 +879,11 @@ cut.
 An access step ends at a via that stands on a track of the layer above, and those tracks cross
 the layer on which the step runs. The nearest such track is at most half a pitch from the via
 below. The router takes the one on the other side when the nearer one is in use, so a step is at
-most one pitch long. A piece that passes a track of the layer above runs along its own track
+most one pitch long. To keep the nearer track free, the trunk is routed before the signal nets:
+the router first routes the trunk nets alone, the trunk check judges them, and the tree cells at
+any piece that it finds are moved or mirrored before the trunk is routed alone again. The trunk's
+wires are then held as fixed shapes, with blockages for its double spacing and the pads'
+end-of-line rules, while the router takes the rest (runs/trunk_first). A piece that passes a track of the layer above runs along its own track
 beyond a place where the stack could have gone up, so it counts as a wire. The check reads the
 tracks from the DEF: M3 every 0.036 um from 0.009 um, M4 and M5 every 0.048 um from 0.012 um, and
 M6 every 0.064 um from 0.016 um. For example, a stack whose V3 lands at x = 56.133 um has M5
@@ -890,8 +894,8 @@ runs/trunk_pieces.
 Building the tree
 -----------------
 
-The tree is built from LVT buffers, without inverters, with a 16x buffer at the root, and only the
-sizing below may take a driver to SLVT. Its slew aim
+The tree is built from LVT buffers, without inverters, with a 16x buffer at the root. Only the
+sizing and the balance below change a buffer's Vt. Its slew aim
 of 30 ps is well under the 50 ps limit, because the builder leaves some leaf nets over its aim.
 Three kinds of load are then placed by hand:
 
@@ -914,6 +918,16 @@ Three kinds of load are then placed by hand:
    a pair cannot take V4, so the router runs along M4 to the next free M5 track, which is a trunk
    wire below M6. After setup and hold repair each tree cell with such a pin slides along its row
    by the fewest sites that clear every trunk pin of it by 0.1 um.
+5. Pins of one trunk net closer than 2 um. The routing guides of two such pins overlap on the
+   lower layers, and the router joins them there, on M2 or M3, instead of through M6. The second
+   cell moves to the nearest spot that keeps every pin of its trunk nets 2 um from the others,
+   clear of both kinds of strap.
+6. Clock gates whose loads lie past their clock pin. The gate's output pin is beside its clock
+   pin, so its M6 wire would run over the clock pin and take the track that the clock pin's via
+   stack needs. Such a gate is mirrored, which keeps its footprint.
+
+Items 3 to 6 are done again on the global routes once the drivers are final, because sizing and
+splitting move tree cells.
 
 Clock drivers whose loads see more than 35 ps of slew are then sized up, which keeps 15 ps of the
 limit for the routed wires. The sizes run from BUFx4 to BUFx24 in LVT, then BUFx24 in SLVT. A
@@ -926,6 +940,14 @@ inputs were over the 50 ps limit at SS once routed (62.3 ps at most), while the 
 estimate had put them at 45 ps. The drivers are therefore judged again on the global routes,
 after that stage's repairs, against 45 ps. On global routes the estimate came within a few ps of
 the routed slew on the longest trunk nets (runs/closure_margins).
+
+The drivers that are sized, made SLVT or split on global routes change after the builder has
+balanced the tree, so their subtrees arrive early, and in release 1.0 this left 43.8 ps of skew.
+The tree is therefore balanced again with the final drivers, on global routes and once more on
+extracted wires in the ECO round. Starting from the earliest and the latest registers, the leaf
+buffer, or the buffer above it where the leaf has no Vt left, goes one Vt slower or faster, as
+long as its subtree stays inside the spread and its clock slew under the aim. A Vt swap keeps
+the footprint and pins, so the trunk and its routing stay as they are (runs/skew_rebalance).
 
 Sign-off's electrical check reads the SDC's clock-path limit, but the timer applies a clock-path
 limit only to an ideal clock, so with the tree propagated it holds the tree's pins to the 80 ps

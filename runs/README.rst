@@ -226,6 +226,41 @@ something is beside this table.
      - 45,835 placed
      - 6,447 cells, 1,319 macros
 
+   * - `trunk_first`_ (trials 1 to 12)
+     - release_1.0's netlist; trunk routed before the signal nets, cells at trunk pieces moved
+       or mirrored, trunk held through the ECO round
+     - route stage (trial 1) or GDS and ECO round (trials 2 to 12), ``make check-trunk``
+     - flow only (+60.9 to +80.0 after the ECO round)
+     - 0
+     - flow only
+     - none left after detailed routing
+     - not run
+     - not read
+     - not read
+
+   * - `skew_rebalance`_ (trials 2 to 12)
+     - release_1.0's netlist; tree buffers balanced by Vt on global routes and in the ECO round
+     - GDS and ECO round
+     - flow only
+     - 0
+     - flow only
+     - none left after detailed routing
+     - not run
+     - not read
+     - not read
+
+   * - closure_record_1.1 (`trunk_first`_, `skew_rebalance`_)
+     - trial 12 of both, sign-off's slack, clocks, power, routing, size and placement checks with
+       --record
+     - GDS, those checks, own checks (check-trunk, check-clock, check-clock-slew and check-vt pass)
+     - +99.5
+     - 0
+     - +4.3
+     - none left after detailed routing
+     - not run
+     - 45,721 standard cells
+     - 6,447 cells, 1,319 macros
+
 Records of work that was not a run of the flow: `trunk_pieces`_ (the trunk pieces below M6 and the
 check's tolerances), `handoff_views`_ (the hand-off set and its SDC) and `mutant_equivalence`_
 (proofs of the surviving mutants).
@@ -244,5 +279,7 @@ check's tolerances), `handoff_views`_ (the hand-off set and its SDC) and `mutant
 .. _closure_margins: closure_margins.rst
 .. _release_1.0: release_1.0.rst
 .. _trunk_pieces: trunk_pieces.rst
+.. _trunk_first: trunk_first.rst
+.. _skew_rebalance: skew_rebalance.rst
 .. _handoff_views: handoff_views.rst
 .. _mutant_equivalence: mutant_equivalence.rst
