@@ -269,9 +269,10 @@ and 25 C, FF 0.77 V and 0 C.
 
 The PDK has one set of extraction rules, so the three parasitics files hold the same extraction.
 They come from the layout tool's extractor, while sign-off extracts its own with OpenROAD. The two
-differ a little, and on the hand-off parasitics the worst setup slack at SS reads a few picoseconds
-below sign-off's (runs/handoff_views). A parent that times the block flat on these parasitics
-therefore sees it slightly worse than sign-off does.
+differ, and on the hand-off parasitics the worst setup slack at SS reads below sign-off's: 79.97
+against 99.54 ps in release 1.1, and 75.50 against 80.29 ps in release 1.0 (runs/release_1.1,
+runs/handoff_views). A parent that times the block flat on these parasitics therefore sees it
+worse than sign-off does.
 
 Register files
 --------------

@@ -261,6 +261,19 @@ something is beside this table.
      - 45,721 standard cells
      - 6,447 cells, 1,319 macros
 
+   * - `release_1.1`_
+     - closure_record_1.1's flow at commit fcdaddf, fresh clone, empty build folder,
+       ``make release``
+     - GDS, hand-off set, whole sign-off under the release bars (SIGNOFF PASS), every own check
+       passes
+     - +99.5
+     - 0
+     - +4.3
+     - none left after detailed routing
+     - 0
+     - 45,721 placed
+     - 6,447 cells, 1,319 macros
+
 Records of work that was not a run of the flow: `trunk_pieces`_ (the trunk pieces below M6 and the
 check's tolerances), `handoff_views`_ (the hand-off set and its SDC) and `mutant_equivalence`_
 (proofs of the surviving mutants).
@@ -278,6 +291,7 @@ check's tolerances), `handoff_views`_ (the hand-off set and its SDC) and `mutant
 .. _slew_margin_trial: slew_margin_trial.rst
 .. _closure_margins: closure_margins.rst
 .. _release_1.0: release_1.0.rst
+.. _release_1.1: release_1.1.rst
 .. _trunk_pieces: trunk_pieces.rst
 .. _trunk_first: trunk_first.rst
 .. _skew_rebalance: skew_rebalance.rst
