@@ -1,4 +1,4 @@
-# Register files on the north edge, compare array and read-return stages by region
+# Register files on the north edge, and the collector, compare array and read-return stages by region
 
 source [file join [file dirname [info script]] query.tcl]
 
@@ -199,8 +199,9 @@ proc add_fanin_cones {cells} {
 
 # Compare array: palette encoder registers with the logic that feeds only
 # them, as one region above the pixel pins, at a density that leaves room for
-# its wires. The collector stays free, because with it the region took half
-# the cells and crowded the other units into the strip under the macros.
+# its wires. The collector has a region of its own beside it, because in one
+# region with the array it took half the cells and crowded the other units into
+# the strip under the macros.
 set array_patterns {u_palette_encoder.*}
 set array_density 0.55
 set array_registers {}
@@ -220,9 +221,6 @@ foreach inst $array_cells {
 }
 set array_width [expr {min(sqrt(2.0 * $array_area / $array_density), 0.8 * ($core_x1 - $core_x0))}]
 set array_height [expr {$array_area / $array_density / $array_width}]
-set middle [expr {($core_x0 + $core_x1) / 2}]
-make_region compare_array $array_cells [list [expr {$middle - $array_width / 2}] $core_y0 \
-  [expr {$middle + $array_width / 2}] [expr {$core_y0 + $array_height}]]
 
 # Read-return stages in narrow strips along their edges, beside the bus pins
 # and well within 20 um of the edge. The placer keeps other cells out of a
@@ -265,3 +263,42 @@ set input_width [expr {max(2.0, $stage_area / $input_stage_density / $strip_heig
 set output_width [expr {max(2.0, $stage_area / $stage_density / $strip_height)}]
 make_region return_first $first_stage [list $core_x0 $pin_low [expr {$core_x0 + $input_width}] $pin_high]
 make_region return_second $second_stage [list [expr {$core_x1 - $output_width}] $pin_low $core_x1 $pin_high]
+
+# Collector west of the compare array: its registers and the logic that feeds
+# only them, in a region from the south edge up to the channel below the
+# macros, as wide as the collector needs at its density. The region holds the
+# collector together in global placement only, and the placement stage removes
+# it afterwards. A density above the placement's lets the array move 8 um east
+# rather than 12 (runs/collector_placement).
+set collector_density 0.65
+set collector_registers {}
+foreach inst [$block getInsts] {
+  if {[string match u_collector.* [$inst getName]]} {
+    lappend collector_registers $inst
+  }
+}
+set collector_cells [add_fanin_cones $collector_registers]
+set collector_area 0.0
+foreach inst $collector_cells {
+  set master [$inst getMaster]
+  set collector_area [expr {$collector_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+}
+set middle [expr {($core_x0 + $core_x1) / 2}]
+set collector_top $core_y1
+foreach macro $macros {
+  set box [[lindex $macro 0] getBBox]
+  if {[$box xMin] < $middle * $dbu} {
+    set collector_top [expr {min($collector_top, double([$box yMin]) / $dbu - $halo - $channel)}]
+  }
+}
+set collector_x0 [expr {$core_x0 + $input_width}]
+set collector_x1 [expr {$collector_x0 + $collector_area / $collector_density / ($collector_top - $core_y0)}]
+make_region collector $collector_cells [list $collector_x0 $core_y0 $collector_x1 $collector_top]
+
+# Compare array beside it, centred unless the collector needs the room
+set array_x0 [expr {max($middle - $array_width / 2, $collector_x1)}]
+if {$array_x0 + $array_width > $core_x1 - $output_width} {
+  error "no room for the compare array beside the collector"
+}
+make_region compare_array $array_cells [list $array_x0 $core_y0 \
+  [expr {$array_x0 + $array_width}] [expr {$core_y0 + $array_height}]]
