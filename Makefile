@@ -14,6 +14,7 @@ include tools/mutants/mutants.mk
 include tools/sim.mk
 include scripts/check_grade.mk
 include scripts/checks.mk
+include scripts/power.mk
 
 # Reference model and bench vectors
 .PHONY: model-test vectors
