@@ -684,9 +684,41 @@ period before the first full pass (see runs/).
 
 Setup repair stops where it reaches its aim, so a path that the repair left at zero on its own
 estimate ends wherever the routed wires put it. The collector's compare and search paths, about
-30 gates deep, lost 66 ps between two runs of the same netlist in this way. Setup repair
-therefore aims at 60 ps after the tree and on the global routes, and the ECO round aims at the
-same, so that sign-off at SS keeps at least 50 ps, 5% of the period (runs/closure_margins).
+30 gates deep, lost 66 ps between two runs of the same netlist in this way. Sign-off at SS must
+keep at least 50 ps, 5% of the period, and each stage's repair aims at that figure plus what its
+own estimate has been seen to lose by sign-off:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Worst setup at SS, func (ps)
+     - release_1.0
+     - collector in one piece
+     - margin taken
+   * - After the tree, placement estimate
+     - +80.5
+     - +79.6
+     - 50
+   * - Global routes
+     - +87.9
+     - +88.3
+     - 60
+   * - Extracted wires before the ECO round
+     - +47.6
+     - +86.3
+     - 50
+   * - Sign-off
+     - +80.3
+     - +88.6
+     -
+
+The placement estimate after the tree read 7 to 9 ps below the global routes, so the tree stage
+aims at 50 ps. The routed wires took up to 40 ps from the global routes while the collector lay
+in two parts, and nothing once it lay together, so the route stage aims at 60 ps. The ECO round's
+extraction read 2 to 20 ps below sign-off, so it aims at 50 ps. After its repairs the route stage
+gives the slack above 50 ps back for power, by smaller drives and higher Vt (runs/power_recovery).
+The figures of the second column are from trial 8 of runs/collector_placement.
 
 The repairs of slew and load keep a fifth of the 80 ps data limit in hand, so they aim at 64 ps on
 the placement and on the global routes. On the global routes the setup repair takes buffers out of
@@ -748,15 +780,19 @@ The compare array is a placement region directly above the pixel pins. It holds 
 encoder alone, that is its registers and the logic that feeds only them, so that each palette
 entry's flops sit beside its comparators. The four pixels fan out to 96 comparators at 24 entries,
 and the array is wire-bound. The region is sized for a cell density of 0.55, twice as wide as it
-is high, and centred on the south edge. The collector is placed freely beside it. Left free, it
-does not always stay in one piece: in final_24b the placer put the table in the west and the counts
-and search in the east, about 70 um apart, while in final_24, with the same netlist, all of it lay
-west of the array. A region of its own west of the array, at a cell density of 0.65, overflowed
-global routing by 2,644 tracks next to the array (runs/closure_margins), so the collector stays
-free and its paths are held by the setup margin of the repairs. In the first
-routed run the region also held the collector, about 22,500 cells or half the design, which pushed
-the other units into the strip under the macros and left global routing 2,370 tracks over
-capacity (runs/first_route). The collector keeps one copy of its sampled pixel register for each
+is high, and centred on the south edge unless the collector needs the room. The collector has a
+region of its own west of the array: its registers and the logic that feeds only them, from the
+read-return input strip to the array and from the south edge to 6 um below the halo of the lowest
+register file west of the middle, as wide as that logic needs at a cell density of 0.65 (40.8 um
+at 24 entries). The array then moves east, 8.1 um at 24 entries. The collector's region holds it
+together in global placement only and is removed before scan stitching, since a region keeps out
+every cell outside its group, and the scan enable, clock tree and repair buffers of the
+collector's registers would stand outside it. Left free, the collector came out in two parts in
+final_24b and release 1.0, its table in the west and its counts and search about 70 um east, and a
+region kept through the flow overflowed global routing next to the array (runs/closure_margins,
+runs/collector_placement). In the first routed run the array's region also held the collector,
+about 22,500 cells or half the design, which pushed the other units into the strip under the
+macros and left global routing 2,370 tracks over capacity (runs/first_route). The collector keeps one copy of its sampled pixel register for each
 quarter of its table.
 
 The read-return bus crosses the full width in a horizontal channel between the register files and

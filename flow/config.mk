@@ -68,15 +68,18 @@ export CTS_ARGS = -apply_ndr none $(PNR_CTS_ARGS) \
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
-# Setup repair aims past zero, so that the collector's compare paths keep a margin that does not
-# depend on where repair happened to stop. The ECO round aims at the same figure.
-export SETUP_SLACK_MARGIN = 60
+# Setup margins by stage, each the sign-off aim of +50 ps with what that stage's estimate has
+# been seen to lose by sign-off (plan, Cycle budget). On global routes the slack above the ECO
+# round's margin is then given back for power.
+export SETUP_SLACK_MARGIN = 50
 # Hold repair stops at 8% of the instances in new buffers, which at their size is far less than
 # 8% of the cell area.
 export HOLD_BUFFER_PERCENT = 8
 export TNS_END_PERCENT = 100
 
 # Routing
+export ROUTE_SETUP_SLACK_MARGIN = 60
+export ECO_SETUP_SLACK_MARGIN = 50
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 # The trunk is routed alone first and its pieces below M6 are judged by the project's trunk

@@ -146,7 +146,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_STAMPS)/eco.sha2
 	  CONSTRAINTS_FILE=$(abspath flow/fbc_flow.sdc) FUNCTIONAL_SDC=$(abspath constraints/fbc_func.sdc) \
 	  DONT_USE_CELLS="$(call flow_setting,DONT_USE_CELLS)" FILL_CELLS="$(call flow_setting,FILL_CELLS)" \
 	  HOLD_BUFFER_PERCENT="$(call flow_setting,HOLD_BUFFER_PERCENT)" \
-	  SETUP_SLACK_MARGIN="$(call flow_setting,SETUP_SLACK_MARGIN)" \
+	  SETUP_SLACK_MARGIN="$(call flow_setting,ECO_SETUP_SLACK_MARGIN)" \
 	  $(PNR_RUN) flow/eco.tcl > $(FLOW_WORK)/eco.log 2>&1 || { tail -20 $(FLOW_WORK)/eco.log; exit 1; }
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	mv $@.part $@

@@ -1,5 +1,13 @@
 source [file join [file dirname [info script]] clock.tcl]
 
+# Power recovered on global routes, on paths with slack beyond the sign-off aim: smaller drives
+# and higher Vt. The ECO round aims at the same figure.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -recover_power 100 -setup_margin $::env(ECO_SETUP_SLACK_MARGIN) -verbose
+detailed_placement
+global_route -end_incremental
+
 # Slew and load after the timing repairs of this stage
 # Setup repair here takes buffers out of long nets that have slack to spare, and hold repair adds
 # buffers, after the design repair has run. Without a second design repair the router starts

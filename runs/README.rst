@@ -274,7 +274,42 @@ something is beside this table.
      - 45,721 placed
      - 6,447 cells, 1,319 macros
 
-Records of work that was not a run of the flow: `trunk_pieces`_ (the trunk pieces below M6 and the
+   * - `collector_placement`_ (trials 1 to 9)
+     - release_1.0's netlist and flow; collector held together by a region, a cluster or a fence
+     - global route (trial 8 also GDS, ECO round, sign-off slack, electrical and clocks)
+     - own reading on global routes, -296.3 to +89.9; trial 8 at sign-off +88.6
+     - 0 (trial 8)
+     - trial 8 at sign-off +6.1
+     - 3 to 1,090 tracks after the route stage (trial 2 stopped at first routes)
+     - not run
+     - 44,058 to 47,781
+     - not read
+
+   * - `power_recovery`_ (attempts 1 and 3, tree run)
+     - release_1.1's flow with the collector region and setup margins by stage; 3 adds power
+       recovery on global routes; the tree run adds larger leaf clusters
+     - GDS, ECO round, sign-off power and slack
+     - +75.7, +74.4, +73.2
+     - 0
+     - +6.5, +3.8, +9.0
+     - none left after detailed routing
+     - not run
+     - 45,905 (attempt 3), 44,094 (tree run)
+     - 6,392 cells (attempt 3), 6,591 (tree run)
+
+   * - `power_recovery`_ (attempt 2)
+     - attempt 1 with power recovery in the ECO round, on extracted wires
+     - ECO round stopped with 80,943 router violations
+     - +49.8 (flow)
+     - 0
+     - +6.1 (flow)
+     - 80,943 router violations
+     - not run
+     - not read
+     - not read
+
+Records of work that was not a run of the flow: `power_split`_ (where release 1.1's power goes),
+`trunk_pieces`_ (the trunk pieces below M6 and the
 check's tolerances), `handoff_views`_ (the hand-off set and its SDC) and `mutant_equivalence`_
 (proofs of the surviving mutants).
 
@@ -292,6 +327,9 @@ check's tolerances), `handoff_views`_ (the hand-off set and its SDC) and `mutant
 .. _closure_margins: closure_margins.rst
 .. _release_1.0: release_1.0.rst
 .. _release_1.1: release_1.1.rst
+.. _collector_placement: collector_placement.rst
+.. _power_recovery: power_recovery.rst
+.. _power_split: power_split.rst
 .. _trunk_pieces: trunk_pieces.rst
 .. _trunk_first: trunk_first.rst
 .. _skew_rebalance: skew_rebalance.rst
