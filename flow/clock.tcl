@@ -838,7 +838,11 @@ proc keep_trunk_pins_apart {least {forced {}}} {
 
       # Nearest spot first
       set spots {}
-      foreach row_step {0 1 -1 2 -2 3 -3 4 -4} {
+      set row_steps {0 1 -1 2 -2 3 -3 4 -4}
+      if {$move != ""} {
+        lappend row_steps 5 -5 6 -6 7 -7 8 -8
+      }
+      foreach row_step $row_steps {
         for {set step -80} {$step <= 80} {incr step} {
           lappend spots [list [expr {abs($step) * $site_width + abs($row_step) * $row_height}] $step $row_step]
         }

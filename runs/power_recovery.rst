@@ -45,7 +45,7 @@ Setup, func                        +99.5 ps           +75.7 ps    +74.4 ps    +7
 Hold at FF                         +4.3 ps            +6.5 ps     +3.8 ps     +9.0 ps
 SLVT share (check-vt)              5.0%               not read    2.7%        3.2%
 Cell area                          6,446.5 um2        not read    6,391.7 um2 6,590.5 um2
-Trunk pieces below M6              none               not read    none        1 wire
+Trunk pieces below M6              none               not read    1 wire      1 wire
 =================================  =================  ==========  ==========  ==========
 
 The best attempt, 3, is 0.27 mW or 0.3% below closure_record_1.1, with 1,220 SLVT cells against
