@@ -49,7 +49,12 @@ Trunk pieces below M6              none               not read    1 wire      1 
 =================================  =================  ==========  ==========  ==========
 
 The best attempt, 3, is 0.27 mW or 0.3% below closure_record_1.1, with 1,220 SLVT cells against
-2,267. Its split (so-p3, TT): internal 45.64 mW, switching 8.59 mW, leakage 0.81 mW; by kind,
+2,267. It left one trunk wire, at the input of ``clkbuf_5_15__f_core_clk``, whose leaf buffers
+stood within 2 um of every spot within four rows, so the flow's trunk rounds now search up to
+eight rows away for a cell that must move. That flow is the one committed, and its record run
+(closure_record_1.2, ``--only slack,power,routing,size,placement --record``) gave 79.038 mW,
+setup +75.4 ps, hold +6.3 ps, cell area 6,391.7 um2, 318,440 um of wire, SLVT 2.7% (1,219 cells)
+and ``check-trunk`` passing. Its split (so-p3, TT): internal 45.64 mW, switching 8.59 mW, leakage 0.81 mW; by kind,
 register files 57.19 mW (24 fixed), registers 8.61 mW, logic 9.49 mW, clock tree 3.74 mW.
 
 What limits it
