@@ -308,6 +308,31 @@ something is beside this table.
      - not read
      - not read
 
+   * - closure_record_1.2 (`power_recovery`_)
+     - attempt 3 with the trunk rounds searching up to eight rows, sign-off's slack, power,
+       routing, size and placement checks with --record
+     - GDS, those checks, own checks (check-trunk and check-vt pass)
+     - +75.4
+     - 0
+     - +6.3
+     - none left after detailed routing
+     - not run
+     - 45,907 standard cells
+     - 6,392 cells, 1,319 macros
+
+   * - `release_1.2`_ (stopped)
+     - closure_record_1.2's flow at commit dfcaf6d, fresh clone, empty build folder,
+       ``make release``
+     - GDS and views; stopped at the hand-off read-back of the shift mode's SDC at SS, before
+       sign-off
+     - not run
+     - not run
+     - not run
+     - none left after detailed routing
+     - not run
+     - not read
+     - not read
+
 Records of work that was not a run of the flow: `power_split`_ (where release 1.1's power goes),
 `trunk_pieces`_ (the trunk pieces below M6 and the
 check's tolerances), `handoff_views`_ (the hand-off set and its SDC) and `mutant_equivalence`_
@@ -327,6 +352,7 @@ check's tolerances), `handoff_views`_ (the hand-off set and its SDC) and `mutant
 .. _closure_margins: closure_margins.rst
 .. _release_1.0: release_1.0.rst
 .. _release_1.1: release_1.1.rst
+.. _release_1.2: release_1.2.rst
 .. _collector_placement: collector_placement.rst
 .. _power_recovery: power_recovery.rst
 .. _power_split: power_split.rst
