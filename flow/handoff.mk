@@ -46,15 +46,17 @@ $(HANDOFF_DIR)/fbc_%.spef: $(VIEWS_DIR)/fbc_%.lib
 	cp $(VIEWS_DIR)/fbc_$*.spef $@
 
 # Standalone constraints, one session for each mode and corner, since the grade's derates
-# differ between corners and the mean clock arrival is taken at each
-$(HANDOFF_DIR)/sdc/fbc_%.sdc: $(ECO_RESULTS)/6_final.odb $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/fbc_$(corner).lib) \
+# differ between corners and the mean clock arrival is taken at each. They are resolved in the
+# open timer, because the layout tool's timer placed the port delays' reference register up to
+# 1.4 ps apart from it, which moved a read-back slack by 1.17 ps (runs/release_1.2).
+$(HANDOFF_DIR)/sdc/fbc_%.sdc: $(VIEWS_DIR)/fbc.v $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/fbc_$(corner).lib) \
   $(FLOW_STAMPS)/handoff.sha256
 	@mkdir -p $(@D) $(HANDOFF_WORK)
 	HANDOFF_MODE=$(handoff_mode) HANDOFF_CORNER=$(handoff_corner) SIGNOFF_ROLE=$(views_role_$(handoff_corner)) \
-	  HANDOFF_DATABASE=$< HANDOFF_LIBERTY="$(call views_liberty,$(handoff_kit_corner))" \
+	  HANDOFF_NETLIST=$< HANDOFF_LIBERTY="$(call views_liberty,$(handoff_kit_corner))" \
 	  HANDOFF_SPEF=$(VIEWS_DIR)/fbc_$(handoff_corner).spef \
 	  HANDOFF_CONSTRAINTS=$(abspath constraints/fbc_$(handoff_mode).sdc) HANDOFF_SDC=$@.part \
-	  $(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
+	  sta -no_splash -exit flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
 	mv $@.part $@
 

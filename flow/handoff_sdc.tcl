@@ -4,11 +4,13 @@ set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set output $::env(HANDOFF_SDC)
 
-# Routed block with this corner's libraries and parasitics
+# Hand-off netlist with this corner's libraries and parasitics, in the open timer, so that the mean
+# clock arrival picks the same reference register as the read-back does
 foreach liberty $::env(HANDOFF_LIBERTY) {
   read_liberty $liberty
 }
-read_db $::env(HANDOFF_DATABASE)
+read_verilog $::env(HANDOFF_NETLIST)
+link_design fbc
 read_spef $::env(HANDOFF_SPEF)
 
 # Mode constraints, read as sign-off reads them, after the clock tree
