@@ -307,8 +307,9 @@ and ``set_load`` lines, since its own cells drive and load the pins.
 Each file is read back by OpenSTA with the hand-off netlist, the hand-off parasitics, the PDK's
 Liberty and the register files' Liberty alone. It must read with no warning and give the worst
 setup and hold slack of the block's own constraints, read by OpenSTA on the same views, to within
-1 ps, or ``make handoff`` fails. The layout tool's timer, which resolves the files, places a port's
-reference pin up to 1.4 ps apart from OpenSTA, so its own figures are not the reference.
+1 ps, or ``make handoff`` fails. The files are resolved by OpenSTA as well, on the same netlist,
+because the layout tool's timer placed a port's reference pin up to 1.4 ps apart from OpenSTA's,
+which once moved a read-back slack by 1.17 ps (runs/release_1.2).
 ``make check-handoff`` compares the files at SS and FF with a sign-off run instead, on
 sign-off's own parasitics. OpenSTA's ``check_setup`` lists ``core_rst_n`` and ``apb_rst_n`` without
 an input delay. Both are asynchronous, and their paths are bounded by ``set_max_delay`` from the
