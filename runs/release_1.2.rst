@@ -32,7 +32,23 @@ We did not confirm which port and register the two timers chose. The standalone 
 resolved in OpenSTA itself, from the hand-off netlist, so that the reference register is the one
 that the own constraints take. With that change ``make handoff`` on closure_record_1.2's layout
 passed, and every file read back with the same worst slacks as the own constraints, shift mode at
-SS included (hold 21.10 against 21.10 ps). The release from a fresh clone remains to do.
+SS included (hold 21.10 against 21.10 ps).
+
+``make check-handoff``, which holds the same files to sign-off's worst slacks on sign-off's own
+parasitics, then failed on that layout against the record run closure_record_1.2 (a partial
+sign-off, whose FF figures are those of its slack check)::
+
+  func_ss against sign-off: ok   setup slack 75.40 ps, expected 75.40 ps within 1 ps
+  func_ss against sign-off: ok   hold slack 20.00 ps, expected 19.33 ps within 1 ps
+  handoff-check: FAIL setup slack 253.24 ps, expected 254.26 ps within 1 ps
+  handoff-check: ok   hold slack 6.96 ps, expected 6.27 ps within 1 ps
+
+A file that names its reference register carries the choice of the timer and parasitics that
+resolved it, while sign-off picks its own on its own parasitics, so the two can still differ by
+about a picosecond, here 1.02 ps at FF. We did not run the check with the layout tool's files on
+this layout, so we do not know whether they would have passed it. Writing the resolved port
+delays as plain numbers from the mean arrival, without a reference register, would take the
+choice out of both comparisons. That, and the release from a fresh clone, remain to do.
 
 Figures of the flow
 -------------------
