@@ -107,11 +107,24 @@ $(VIEWS_DIR)/model_sdc/fbc_func.sdc: $(wildcard constraints/*.sdc constraints/*.
 	sed -i '/^set_driving_cell /d' $(@D)/fbc_common.tcl
 	! grep -n set_driving_cell $(@D)/*
 
-FLOW_VIEWS_FILES = flow/views.tcl flow/query.tcl
+FLOW_VIEWS_FILES = flow/views.tcl flow/views_extract.tcl flow/query.tcl
 $(eval $(call flow_stamp,views,eco,VIEWS,Views))
 
-$(VIEWS_DIR)/fbc_%.lib: $(ECO_RESULTS)/6_final.odb $(VIEWS_DIR)/model_sdc/fbc_func.sdc $(FLOW_STAMPS)/views.sha256
+# Parasitics from the routed DEF in the open extractor, with the kit's rules and cut resistances.
+# The layout tool's own extractor gave 10% more capacitance on the same DEF and rules (61.44
+# against 55.97 pF over all nets, runs/release_1.2), and the hand-off then read func setup at SS
+# 20 ps worse than sign-off. One extraction serves every corner, since the kit has one set of rules.
+$(VIEWS_DIR)/fbc.spef: $(ECO_RESULTS)/6_final.odb $(FLOW_STAMPS)/views.sha256
 	@mkdir -p $(@D)
+	PLATFORM_DIR=$(VIEWS_KIT) EXTRACT_DEF=$(ECO_RESULTS)/6_final.def EXTRACT_SPEF=$(abspath $@).part \
+	  EXTRACT_UNITS_LIBERTY=$(VIEWS_KIT)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz \
+	  openroad -no_splash -threads 1 -exit flow/views_extract.tcl > $(@D)/extract.log 2>&1 \
+	  || { tail -20 $(@D)/extract.log; exit 1; }
+	mv $@.part $@
+
+$(VIEWS_DIR)/fbc_%.lib: $(ECO_RESULTS)/6_final.odb $(VIEWS_DIR)/fbc.spef $(VIEWS_DIR)/model_sdc/fbc_func.sdc $(FLOW_STAMPS)/views.sha256
+	@mkdir -p $(@D)
+	cp $(VIEWS_DIR)/fbc.spef $(VIEWS_DIR)/fbc_$*.spef
 	PLATFORM_DIR=$(VIEWS_KIT) VIEW_CORNER=$* VIEW_DIR=$(abspath $(@D)) VIEW_DATABASE=$< \
 	  VIEW_LIBERTY="$(call views_liberty,$(shell echo $* | tr a-z A-Z))" \
 	  VIEW_SDC=$(abspath $(VIEWS_DIR)/model_sdc/fbc_func.sdc) SIGNOFF_ROLE=$(views_role_$*) \

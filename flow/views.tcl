@@ -25,9 +25,7 @@ set ::clock_tree_built 1
 source $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
-# Parasitics
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $output/fbc_$corner.spef
+# Parasitics, as the open extractor wrote them from the routed DEF
 read_spef $output/fbc_$corner.spef
 
 # Timing model
