@@ -268,11 +268,13 @@ and 25 C, FF 0.77 V and 0 C.
      - each
 
 The PDK has one set of extraction rules, so the three parasitics files hold the same extraction.
-They come from the layout tool's extractor, while sign-off extracts its own with OpenROAD. The two
-differ, and on the hand-off parasitics the worst setup slack at SS reads below sign-off's: 79.97
-against 99.54 ps in release 1.1, and 75.50 against 80.29 ps in release 1.0 (runs/release_1.1,
-runs/handoff_views). A parent that times the block flat on these parasitics therefore sees it
-worse than sign-off does.
+Since release 1.2 it is OpenROAD's extractor, run on the routed DEF with the kit's rules and the
+cut resistances of the kit's RC script, as sign-off extracts its own. On closure_record_1.2's
+layout the hand-off SPEF equals sign-off's net for net (55.97 pF over all nets), and the hand-off
+reports and read-backs give sign-off's worst setup slack at SS, 75.40 ps (runs/release_1.2).
+Releases 1.0 and 1.1 carried the layout tool's own extraction, which gave 10% more capacitance
+(61.44 pF on the same layout) and read setup at SS below sign-off: 79.97 against 99.54 ps in
+release 1.1 and 75.50 against 80.29 ps in release 1.0 (runs/release_1.1, runs/handoff_views).
 
 Register files
 --------------
@@ -298,7 +300,8 @@ block's own ports, the port delays and the exceptions. Times are in ps and loads
 Port delays are given against a register's clock pin (``-reference_pin``), the one whose clock
 arrival lies nearest the clock's mean arrival at its registers at that corner, so the budgets
 count from the mean clock arrival as the interface specification defines them. For example,
-``fbc_func_ss.sdc`` times the ``core_clk`` ports from ``u_mode_select.queue[3][8]$_DFFE_PP_/CLK``.
+``fbc_func_ss.sdc`` of release 1.2 times the ``core_clk`` ports from
+``u_palette_encoder.palette_value[7][22]$_DFFE_PP_/CLK``.
 The resolved files carry no comments. The reason for each exception stands in the block's own
 constraints. The drivers and loads are those that the interface specification assumes for the
 block alone, so a parent that times the block's netlist in place drops the ``set_driving_cell``
@@ -311,7 +314,10 @@ setup and hold slack of the block's own constraints, read by OpenSTA on the same
 because the layout tool's timer placed a port's reference pin up to 1.4 ps apart from OpenSTA's,
 which once moved a read-back slack by 1.17 ps (runs/release_1.2).
 ``make check-handoff`` compares the files at SS and FF with a sign-off run instead, on
-sign-off's own parasitics. OpenSTA's ``check_setup`` lists ``core_rst_n`` and ``apb_rst_n`` without
+sign-off's own parasitics. Since the hand-off parasitics became sign-off's own extraction, both
+timers pick the same reference register; on closure_record_1.2's layout the files gave sign-off's
+worst slacks to within 0.63 ps (hold at SS in func), where they had differed by 1.02 ps with the
+layout tool's extraction (runs/release_1.2). OpenSTA's ``check_setup`` lists ``core_rst_n`` and ``apb_rst_n`` without
 an input delay. Both are asynchronous, and their paths are bounded by ``set_max_delay`` from the
 port instead.
 

@@ -333,6 +333,19 @@ something is beside this table.
      - not read
      - not read
 
+   * - `release_1.2`_
+     - closure_record_1.2's flow at commit 2c4c432, with the hand-off SDC resolved in OpenSTA
+       and the hand-off SPEF from the open extractor; fresh clone, empty build folder,
+       ``make release``
+     - whole sign-off under the release bars (SIGNOFF PASS), own checks, ``check-handoff``
+     - +75.4
+     - 0
+     - +6.3
+     - none left after detailed routing
+     - no marker in the judged rules
+     - 45,907 placed
+     - 6,392 cells, 1,319 macros
+
 Records of work that was not a run of the flow: `power_split`_ (where release 1.1's power goes),
 `trunk_pieces`_ (the trunk pieces below M6 and the
 check's tolerances), `handoff_views`_ (the hand-off set and its SDC) and `mutant_equivalence`_

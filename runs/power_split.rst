@@ -18,6 +18,8 @@ read arc is made combinational in a run-time copy of their Liberty, because as a
 the read data takes no activity and its nets draw no switching power. With the kit's Liberty as it
 is, the total comes out 0.12 mW low.
 
+The same split of release 1.2, with its change against this one, is in runs/release_1.2.
+
 Where the power goes
 --------------------
 
