@@ -140,6 +140,19 @@ The total is 0.34% below release 1.1's, against the issue's aim of 5%. The SLVT 
 the figure is set out in runs/power_recovery: 56.3 mW is the register files' fixed figure and the
 energy of their clock pins on every edge, which no layout change moves.
 
+Register clock gating, weighed
+------------------------------
+
+The other lever of the size still missing (3.7 mW) is gating the clocks of registers that have an
+enable. From this run's power of each instance and the workload's activity: 4,051 of the 6,522
+registers have an enable in synthesis and draw 5.13 mW; 3,184 of them, most in the collector
+(1,441) and the palette encoder (792), change their output in under 1% of cycles and draw 3.59 mW,
+nearly all of it at their clock pins. An output that seldom changes bounds the enable's duty only
+from below, so what gates would save was not measured. By the synthesis tool's own description, a
+kept register keeps its enable multiplexer, and the project keeps every register for scan and for
+sign-off's RTL check, so gating needs that policy changed and the checks that rest on it redone. It
+was not tried in this release.
+
 Hand-off parasitics
 -------------------
 
