@@ -30,6 +30,8 @@ by the project's rule::
   PASS  record       19 of 19 items passed, 0 s
   SIGNOFF PASS fbc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
+CI (``.ci/run`` with an empty HOME, in a clean clone of 2c4c432) passed 9 of 9 steps in 569 s.
+
 The lock check has nothing to compare in a folder outside the project's own checkout. The one
 pending row, the ``tool:`` item on the clock-path slew limit, has nothing failing under it,
 because sign-off's timer does not apply that limit; ``check-clock-slew`` stands in for it.
