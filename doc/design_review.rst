@@ -193,3 +193,117 @@ stays open until its covering run has passed and the row is marked closed.
      - ``test=workload`` (1,200 delta blocks of 15 beats and 1,200 raw blocks; 16.000 and 17.000
        cycles a block)
      - closed, bench
+
+ECO 1 review
+============
+
+The coding restriction of release 1.3 (see "Coding restriction (ECO 1)" in the specification) was
+reviewed twice before its RTL patch was written, each time by a reviewer with only the requirements
+and the plan of the change. The first review found the function sound and four faults in how the
+ECO changes the routed database (E1 to E4). The second was given the ECO's own plan in the
+specification and reported six more (E5 to E10). Each was fixed in the plan, or shown to be handled
+by the release's design, before the patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 25 8
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - A new generation flop clocked from the nearest leaf may sit under the palette registers'
+       gate, which opens only at the swap. It then misses the frame-start load, so a frame with
+       ``palette_off`` committed is still written with palette blocks. Scan shift passes with every
+       gate open, and a check of the patched synthesis alone cannot see it.
+     - High
+     - Each new flop is clocked from a leaf below the clock gate that the patched synthesis gives
+       it, found through an existing register with the same clock in that netlist, by name. A
+       leaf buffer may be added below that gate and is then listed.
+     - Sign-off equivalence and RTL checks on the ECO's database (clock gates as enables), and the
+       gate-level runs of the bench on its netlist, which commit ``palette_off`` at a frame start
+     - open
+   * - E2
+     - A register-by-register compare misses decision logic that writes a macro directly, or the
+       unregistered ``apb_prdata`` multiplexer. A flat block under ``palette_off`` is then packed
+       as delta while the metadata says palette, and a read of 0x034 returns 0.
+     - High
+     - Compare points are registers, macro input pins and output ports, found by an equivalence
+       run between the release's netlist and the patched synthesis.
+     - The ECO's compare run (``apb_prdata[1:0]`` among its 166 points); sign-off equivalence and
+       RTL checks on the ECO's database; the bench's CODING read-back on its netlist
+     - open
+   * - E3
+     - The routed database is full of fill, so there are no free sites, and removing fill counts
+       as removed start cells. New M1 pins may have no M2 access under nets that are not rerouted,
+       most likely beside the wire-bound compare array.
+     - Medium
+     - The ECO starts with fill removed and lists the fill in ``[frozen]`` with its reason. The
+       start-cell rules apply to logic cells. Signal nets in the ECO's area may be rerouted, with
+       the trunk and the M8 and M9 grid held.
+     - The ECO run's router check with no violation; sign-off frozen placement with only the
+       listed exceptions
+     - open
+   * - E4
+     - A new flop on a leaf delays the other flops of that leaf, whose hold paths kept a few ps
+       after release 1.2's repair. Loaded beat-sum registers and the new scan nets lie in no
+       changed cone.
+     - Low
+     - Every path whose net, launch or capture clock pin the ECO touched is repaired, the new scan
+       nets and loaded leaf nets included.
+     - Sign-off hold at FF in both modes on the ECO's database
+     - open
+   * - E5
+     - After CODING = 3 is committed and taken, a core reset returns the core's copies to 0. If no
+       commit follows, the next frame copies the other generation's 0 and codes palette and delta
+       blocks that software barred.
+     - Medium
+     - None needed in the logic: after a core reset the APB side offers the committed set again
+       whenever a commit has been made since the last APB reset, and the core accepts no block
+       before that. The plan now says so.
+     - Bench: core reset alone in mid-traffic with CODING committed and already taken, then a
+       frame with no further commit
+     - open
+   * - E6
+     - The outcome of a commit that an APB reset meets was not stated. The frame could take the
+       new CODING or keep the old one.
+     - Medium
+     - Stated in the plan, from the release's commit rules: the pending commit is dropped with
+       its request unless a frame start falls within the two core cycles in which the offer is
+       still seen, and a frame takes bases and CODING together either way.
+     - Bench: APB reset alone in mid-traffic with a commit pending, then an access in the first
+       cycle after it
+     - open
+   * - E7
+     - An added leaf buffer would have its input on a trunk net, which the ECO holds in place, so
+       it would stay open or reroute the trunk below M6.
+     - Medium
+     - A leaf buffer, if one is needed, takes its input from a leaf net of the same gate, is
+       placed with the other new cells and is listed. The reach is 20 um.
+     - The ECO run's log (leaf buffers added); check-trunk and check-clock on the ECO's database
+     - open
+   * - E8
+     - A whole-block repair resizes, moves or removes start cells, or adds cells after routing, so
+       the frozen placement fails or nets stay open.
+     - Medium
+     - Start cells are held against the repair, which sizes new cells and adds buffers. Those are
+       legalized with the start locked and routed, and timing is read again before fill.
+     - Sign-off frozen and routing checks on the ECO's database, with ``cells_moved`` at 0
+     - open
+   * - E9
+     - The plan gave the palette payload as at most 10 beats, where it is at most 3. A check written
+       from the figure would pass a wrong beat count.
+     - Low
+     - Corrected to 3 beats (320 index bits).
+     - Bench: every write compared with the model's beats, on the coding cases too
+     - open
+   * - E10
+     - The ECO's goals named setup at SS in ``func`` only, where the new scan nets are timed in
+       ``shift``.
+     - Low
+     - The goals name setup and hold in every mode at SS and FF.
+     - Sign-off slack on the ECO's database, both modes and corners
+     - open

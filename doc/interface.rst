@@ -495,6 +495,10 @@ Register map
      - PARAMS
      - APB
      - Palette size
+   * - 0x034
+     - CODING
+     - APB
+     - Shadow coding restriction (from release 1.3)
 
 APB-side registers are reset by ``apb_rst_n`` and core-side registers by ``core_rst_n``. Bits not
 listed read 0 and ignore writes.
@@ -519,7 +523,7 @@ CTRL (0x000)
    * - [1]
      - commit
      - W1, reads pending
-     - Writing 1 copies the shadow bases into the committed set and marks it pending. The write
+     - Writing 1 copies the shadow bases and CODING into the committed set and marks it pending. The write
        is ignored while a commit is pending, except while the core is in reset. Reads 1 while the
        commit is pending, until the core takes the set at a frame start. Reset 0. See "Commits
        and a core reset" for what a core reset does.
@@ -737,6 +741,52 @@ PARAMS (0x030)
      - RO
      - ``PALETTE_ENTRIES``, 0x18 as built
 
+CODING (0x034)
+~~~~~~~~~~~~~~
+
+Present from release 1.3. CODING belongs to the shadow set with the bases: a commit copies it into
+the committed set, and the core takes it at a frame start, so every block of a frame is coded under
+the value that its frame took. A block is written in the allowed coding that takes the fewest
+beats, palette first on a tie, and raw when no allowed coding takes fewer than 16 beats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 12 62
+
+   * - Bits
+     - Field
+     - Access
+     - Function and reset value
+   * - [0]
+     - palette_off
+     - RW
+     - No block is written as palette. Reset 0.
+   * - [1]
+     - delta_off
+     - RW
+     - No block is written as delta. Reset 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - CODING
+     - Codings a block of the frame can take
+   * - 0
+     - Palette, delta or raw, as before release 1.3
+   * - 1
+     - Delta if it takes fewer than 16 beats, otherwise raw
+   * - 2
+     - Palette if every pixel of the block is in the palette, otherwise raw
+   * - 3
+     - Raw
+
+A read returns the shadow value, also before any commit. The metadata word names each block's
+coding as before, so a reader needs nothing new. The collector samples every block and the palette
+record is written at every frame start whatever CODING holds, so the palette of the next frame does
+not depend on it. Throughput stays 16 cycles a block where an allowed coding compresses and 17 where
+the block is written raw.
+
 Resets at the ports
 ===================
 
@@ -929,6 +979,31 @@ the end of the reset is either accepted and offered, or ignored, and the frame i
 whole set either way. Software that wants new bases for that frame writes them and commits while
 the reset is held, after a core-side read has ended with an error response. That response shows
 that the APB side sees the core down.
+
+The coding restriction and requests that meet
+---------------------------------------------
+
+Present from release 1.3. CODING travels with the bases in every rule above, so the cases below
+follow from them.
+
+* A commit while one is pending is ignored. The committed CODING stays, CODING reads back the new
+  shadow value, and the frames go on with the value committed before until software commits again.
+* A commit that changes CODING while a frame runs is taken at the next frame start, by the same
+  rule as the bases. The running frame and any tail of the frame before it keep their values. The
+  first frame whose first beat is taken at the second ``core_clk`` edge after the APB edge that
+  completes the commit, or later, codes every block under the new value.
+* Two frames in flight keep a value each. The core holds one copy for each generation, loaded at
+  the frame start with the bases. The tail of the earlier frame is coded under its own value while
+  the later frame uses the new one, and the metadata words show the coding of each block.
+* A core reset alone returns both of the core's copies to 0 with the bases. The committed CODING
+  and the shadow CODING are kept. The first frame after the reset takes the committed set that the
+  APB side offers again, so it is coded under the CODING committed last. If no commit has been
+  made since the last APB reset, nothing is offered, and the first frame is coded under 0.
+* An APB reset alone returns the shadow CODING to 0, and reads of CODING return 0 from the first
+  access after it. The committed copy is not reset and no commit is pending, so the core's copies
+  are kept: every frame that starts without a new commit copies the value of the frame before it,
+  as it copies the bases. Software commits after an APB reset to set the value of later frames.
+* Writes to CODING without a commit change only the shadow value, like base writes.
 
 Base writes without a commit
 ----------------------------
