@@ -86,8 +86,10 @@ netlist-placed: $(FLOW_RESULTS)/3_place.v
 # Hand-off views: GDS, abstract, Liberty and SPEF for each corner, netlist,
 # constraints as the modes read them, and the pin order
 VIEWS_DIR := build/views
-# The hand-off is the routed block after its ECO round
+# Release 1.2's database is the routed block after its ECO round. The hand-off is release 1.3's,
+# ECO 1 on that database (eco/eco1.mk).
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/fbc/eco
+HANDOFF_RESULTS := $(FLOW_WORK)/results/asap7/fbc/eco1
 VIEWS_KIT := $(FLOW_HOME)/platforms/asap7
 VIEWS_MACROS := fakeregfile_64x64 fakeregfile_32x46 fakeregfile_128x64
 views_liberty = $(foreach vt,LVT SLVT RVT,$(addprefix $(VIEWS_KIT)/lib/NLDM/asap7sc7p5t_, \
@@ -108,21 +110,21 @@ $(VIEWS_DIR)/model_sdc/fbc_func.sdc: $(wildcard constraints/*.sdc constraints/*.
 	! grep -n set_driving_cell $(@D)/*
 
 FLOW_VIEWS_FILES = flow/views.tcl flow/views_extract.tcl flow/query.tcl
-$(eval $(call flow_stamp,views,eco,VIEWS,Views))
+$(eval $(call flow_stamp,views,eco1,VIEWS,Views))
 
 # Parasitics from the routed DEF in the open extractor, with the kit's rules and cut resistances.
 # The layout tool's own extractor gave 10% more capacitance on the same DEF and rules (61.44
 # against 55.97 pF over all nets, runs/release_1.2), and the hand-off then read func setup at SS
 # 20 ps worse than sign-off. One extraction serves every corner, since the kit has one set of rules.
-$(VIEWS_DIR)/fbc.spef: $(ECO_RESULTS)/6_final.odb $(FLOW_STAMPS)/views.sha256
+$(VIEWS_DIR)/fbc.spef: $(HANDOFF_RESULTS)/6_final.odb $(FLOW_STAMPS)/views.sha256
 	@mkdir -p $(@D)
-	PLATFORM_DIR=$(VIEWS_KIT) EXTRACT_DEF=$(ECO_RESULTS)/6_final.def EXTRACT_SPEF=$(abspath $@).part \
+	PLATFORM_DIR=$(VIEWS_KIT) EXTRACT_DEF=$(HANDOFF_RESULTS)/6_final.def EXTRACT_SPEF=$(abspath $@).part \
 	  EXTRACT_UNITS_LIBERTY=$(VIEWS_KIT)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz \
 	  openroad -no_splash -threads 1 -exit flow/views_extract.tcl > $(@D)/extract.log 2>&1 \
 	  || { tail -20 $(@D)/extract.log; exit 1; }
 	mv $@.part $@
 
-$(VIEWS_DIR)/fbc_%.lib: $(ECO_RESULTS)/6_final.odb $(VIEWS_DIR)/fbc.spef $(VIEWS_DIR)/model_sdc/fbc_func.sdc $(FLOW_STAMPS)/views.sha256
+$(VIEWS_DIR)/fbc_%.lib: $(HANDOFF_RESULTS)/6_final.odb $(VIEWS_DIR)/fbc.spef $(VIEWS_DIR)/model_sdc/fbc_func.sdc $(FLOW_STAMPS)/views.sha256
 	@mkdir -p $(@D)
 	cp $(VIEWS_DIR)/fbc.spef $(VIEWS_DIR)/fbc_$*.spef
 	PLATFORM_DIR=$(VIEWS_KIT) VIEW_CORNER=$* VIEW_DIR=$(abspath $(@D)) VIEW_DATABASE=$< \
@@ -132,9 +134,9 @@ $(VIEWS_DIR)/fbc_%.lib: $(ECO_RESULTS)/6_final.odb $(VIEWS_DIR)/fbc.spef $(VIEWS
 
 $(VIEWS_DIR)/fbc.lef $(VIEWS_DIR)/fbc.v $(VIEWS_DIR)/fbc_pins.txt: $(VIEWS_DIR)/fbc_ss.lib
 
-$(VIEWS_DIR)/fbc.gds: $(ECO_RESULTS)/6_final.odb
+$(VIEWS_DIR)/fbc.gds: $(HANDOFF_RESULTS)/6_final.odb
 	@mkdir -p $(@D)
-	cp $(ECO_RESULTS)/6_final.gds $@
+	cp $(HANDOFF_RESULTS)/6_final.gds $@
 
 $(VIEWS_DIR)/sdc/fbc_func.sdc: $(wildcard constraints/*.sdc constraints/*.tcl)
 	rm -rf $(@D) && mkdir -p $(@D)
@@ -175,7 +177,7 @@ eco: $(ECO_RESULTS)/6_final.odb
 # Layout picture of the routed block
 FLOW_PICTURE ?= doc/layout.png
 .PHONY: picture
-picture: $(ECO_RESULTS)/6_final.odb
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_DEF=$(ECO_RESULTS)/6_final.def \
+picture: $(HANDOFF_RESULTS)/6_final.odb
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_DEF=$(HANDOFF_RESULTS)/6_final.def \
 	  PICTURE_FILE=$(abspath $(FLOW_PICTURE)) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl

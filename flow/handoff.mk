@@ -4,7 +4,7 @@ HANDOFF_DIR := build/handoff
 HANDOFF_WORK := $(FLOW_WORK)/handoff
 HANDOFF_MODES := func shift
 HANDOFF_REPORT_CORNERS := ss ff
-HANDOFF_SIGNOFF ?= build/signoff/fbc
+HANDOFF_SIGNOFF ?= build/signoff/fbc_eco1
 
 # Mode and corner of a stem such as func_ss
 handoff_mode = $(firstword $(subst _, ,$*))
@@ -24,13 +24,13 @@ FLOW_HANDOFF_FILES = flow/handoff_sdc.tcl flow/handoff_check.tcl flow/handoff_re
 $(eval $(call flow_stamp,handoff,views,HANDOFF,Handoff))
 
 # Routed block and the views, as the flow wrote them
-$(HANDOFF_DIR)/fbc.odb: $(ECO_RESULTS)/6_final.odb
+$(HANDOFF_DIR)/fbc.odb: $(HANDOFF_RESULTS)/6_final.odb
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/fbc.def: $(ECO_RESULTS)/6_final.odb
+$(HANDOFF_DIR)/fbc.def: $(HANDOFF_RESULTS)/6_final.odb
 	@mkdir -p $(@D)
-	cp $(ECO_RESULTS)/6_final.def $@
+	cp $(HANDOFF_RESULTS)/6_final.def $@
 
 $(HANDOFF_DIR)/grade.tcl: constraints/grade.tcl
 	@mkdir -p $(@D)
@@ -83,10 +83,10 @@ $(HANDOFF_WORK)/check_%.log: $(HANDOFF_DIR)/sdc/fbc_%.sdc $(HANDOFF_DIR)/fbc.v \
 	mv $@.part $@
 
 # Timing reports on the routed block, one session for each mode and corner
-$(HANDOFF_DIR)/reports/timing_%.rpt: $(HANDOFF_DIR)/sdc/fbc_%.sdc $(ECO_RESULTS)/6_final.odb \
+$(HANDOFF_DIR)/reports/timing_%.rpt: $(HANDOFF_DIR)/sdc/fbc_%.sdc $(HANDOFF_RESULTS)/6_final.odb \
   $(FLOW_STAMPS)/handoff.sha256
 	@mkdir -p $(@D) $(HANDOFF_WORK)
-	REPORT_MODE=$(handoff_mode) REPORT_CORNER=$(handoff_corner) REPORT_DATABASE=$(ECO_RESULTS)/6_final.odb \
+	REPORT_MODE=$(handoff_mode) REPORT_CORNER=$(handoff_corner) REPORT_DATABASE=$(HANDOFF_RESULTS)/6_final.odb \
 	  REPORT_LIBERTY="$(call views_liberty,$(handoff_kit_corner))" REPORT_SPEF=$(VIEWS_DIR)/fbc_$(handoff_corner).spef \
 	  REPORT_SDC=$< REPORT_FILE=$@.part REPORT_SUMMARY=$(HANDOFF_WORK)/timing_$*.summary \
 	  $(PNR_RUN) flow/timing_reports.tcl > $(HANDOFF_WORK)/timing_$*.log 2>&1 \
@@ -105,7 +105,7 @@ $(HANDOFF_DIR)/reports/timing_summary.txt: $(HANDOFF_REPORTS)
 HANDOFF_JOBS ?= 4
 
 .PHONY: handoff handoff-files
-handoff: $(ECO_RESULTS)/6_final.odb
+handoff: $(HANDOFF_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-files
 	@cat $(HANDOFF_DIR)/reports/timing_summary.txt
 	@ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/reports

@@ -52,3 +52,24 @@ reason = "AXI fields that this master holds constant: one ID, 16-byte beats, INC
 what = "unread_input"
 names = ["m_axi_bid"]
 reason = "every write uses ID 0, so a B response's ID tells nothing; responses are counted against writes issued"
+
+# The coding restriction crosses with the committed bases. Its committed copy is loaded by the same
+# commit and taken into a generation's pair only through commit_offer.
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.committed_coding"]
+to = ["u_mode_select.g_frame_coding[*].set_coding"]
+gated_by = ["u_apb_regs.u_commit_request_sync.sync_out"]
+reason = "CODING's committed copy is written with the committed bases, only while no commit is pending or while the core is held in reset, and the commit request rises at or after that write and stays up until the core acknowledges. The core takes it into a generation's pair only through commit_offer, which follows the synchronized commit request"
+
+# Frozen on release 1.2's routed database
+[frozen]
+start = "build/flow/results/asap7/fbc/eco/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["M8", "M9"]
+reason = "ECO 1 changes release 1.2's routed database in place: only the coding restriction's cones, the gates that they leave dead, the fill and the new flops on the clock tree may differ"
+
+# ECO goals
+[[goal]]
+figure = "cells_moved"
+max = 0
