@@ -186,15 +186,37 @@ Test
 ====
 
 The 16 scan chains shift at 100 MHz with ``scan_en`` and ``test_mode`` high. Chain 15 holds the APB
-domain and shifts on ``apb_clk``, and chains 0 to 14 shift on ``core_clk``. In functional use
+domain and shifts on ``apb_clk``, and chains 0 to 14 shift on ``core_clk``. In release 1.3 the four
+new APB flops stand in chain 15 and the four new core flops in chain 13, each group just ahead of
+its chain's last register. In functional use
 ``scan_en`` and ``test_mode`` are tied low.
 
-Hand-off views
-==============
+Release 1.3
+===========
 
-``make handoff`` collects everything that chip integration receives in ``build/handoff``. It
-starts from the routed block after its ECO round, takes the views that ``make views`` writes,
-and adds the standalone constraints and the timing reports. SS is 0.63 V and 100 C, TT 0.70 V
+Release 1.3 is release 1.2 with one functional change, made as an ECO on its routed database.
+Software can bar codings frame by frame through a new APB register, CODING at 0x034 (bit 0
+``palette_off``, bit 1 ``delta_off``, reset 0). It belongs to the shadow set, CTRL.commit copies it
+with the bases, and each frame is coded under the value that it took at its frame start. The
+metadata word already names each block's coding, so readers of the surface need nothing new. The
+interface specification gives the register and the cases where requests meet. Software that never
+writes CODING sees release 1.2's behaviour.
+
+Ports, pins, pin order, outline, macros and the power grid are those of release 1.2, so the LEF
+abstract is unchanged but for its blockages. What changes in the views:
+
+* ``fbc.v`` and ``fbc.def`` hold the ECO's cells (the cones of the changed logic, eight new scan
+  flops, and the buffers of their repair) in place of the logic that they replace.
+* The timing models, parasitics and timing reports are those of the ECO's database. The
+  ``apb_prdata`` arcs and the register paths near the mode choice move by a few ps.
+* Chain 15 and one core chain are each four registers longer (see Test). Scan patterns must be
+  generated from release 1.3's netlist.
+
+
+``make handoff`` collects everything that chip integration receives in ``build/handoff``. From
+release 1.3 it starts from the database of ECO 1, the coding restriction, made on release 1.2's
+routed block after its ECO round. It takes the views that ``make views`` writes, and adds the
+standalone constraints and the timing reports. SS is 0.63 V and 100 C, TT 0.70 V
 and 25 C, FF 0.77 V and 0 C.
 
 .. list-table::
@@ -207,18 +229,18 @@ and 25 C, FF 0.77 V and 0 C.
      - Corner
      - Mode
    * - ``fbc.odb``
-     - Routed database after the ECO round, in the layout tool's own format
-     - ``make eco``
+     - Routed database of ECO 1, in the layout tool's own format
+     - ``make eco1``
      - all
      - all
    * - ``fbc.def``
      - The same layout as DEF, for tools that cannot read that database
-     - ``make eco``
+     - ``make eco1``
      - all
      - all
    * - ``fbc.gds``
      - Merged layout
-     - ``make eco``
+     - ``make eco1``
      - all
      - all
    * - ``fbc.lef``

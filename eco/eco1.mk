@@ -50,7 +50,7 @@ eco1-cones: $(ECO1_DIR)/cones.tcl
 # report and GDS the flow writes as for the release
 ECO1_RESULTS := $(FLOW_WORK)/results/asap7/fbc/eco1
 ECO1_REPORTS := $(FLOW_WORK)/reports/asap7/fbc/eco1
-FLOW_ECO1_FILES = eco/eco1.tcl tools/eco_hooks.tcl $(ECO1_DIR)/cones.tcl flow/clock.tcl flow/trunk_route.tcl flow/query.tcl $(PNR_HOOKS)
+FLOW_ECO1_FILES = eco/eco1.tcl eco/frozen_toml.py tools/eco_hooks.tcl $(ECO1_DIR)/cones.tcl flow/clock.tcl flow/trunk_route.tcl flow/query.tcl $(PNR_HOOKS)
 $(eval $(call flow_stamp,eco1,eco,ECO1,ECO 1))
 
 $(ECO1_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_final.odb $(FLOW_STAMPS)/eco1.sha256
@@ -65,6 +65,8 @@ $(ECO1_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_final.odb $(FLOW_STAMPS)/eco1.sha
 	  SETUP_SLACK_MARGIN="$(call flow_setting,ECO_SETUP_SLACK_MARGIN)" $(ECO1_ARGS) \
 	  $(PNR_RUN) eco/eco1.tcl > $(FLOW_WORK)/eco1.log 2>&1 || { tail -20 $(FLOW_WORK)/eco1.log; exit 1; }
 	cp $(ECO_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_1_fill.sdc
+	python3 eco/frozen_toml.py $(ECO1_REPORTS)/cells_removed.txt $(ECO1_REPORTS)/registers_added.txt \
+	  $$(sed -n 's/^set eco_cone_count //p' $(ECO1_DIR)/cones.tcl) $(ECO1_DIR)/fbc_eco1_frozen.toml
 	mv $@.part $@
 
 $(ECO1_RESULTS)/6_final.odb: $(ECO1_RESULTS)/6_1_fill.odb

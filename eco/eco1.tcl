@@ -156,11 +156,11 @@ proc reference_net {kind name pin} {
       set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
       if {[llength $loads] == 1} {
         set buffer [[lindex $loads 0] getInst]
-        if {[string match input* [$buffer getName]] && [is_repeater $buffer]} {
+        if {[regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} {
           return [[output_iterm $buffer] getNet]
         }
       }
-      return $net
+      error "input $name has no buffer of its own to take the new loads"
     }
   }
   error "unknown cone input kind $kind"
@@ -187,7 +187,8 @@ foreach cell $eco_cells {
 set new_registers {}
 foreach register $eco_registers {
   lassign $register name master_name clock pins peers
-  set inst [odb::dbInst_create $block [master_of $master_name] $name]
+  # Bus brackets in instance names are escaped in the database, as the netlist gave them
+  set inst [odb::dbInst_create $block [master_of $master_name] [string map {[ \\[ ] \\]} $name]]
   lappend added $inst
   lappend new_registers [list $inst $clock $peers]
   foreach pin $pins {
@@ -481,6 +482,11 @@ foreach name {added removed} {
   }
   close $channel
 }
+set channel [open [file join $report_dir registers_added.txt] w]
+foreach entry $new_registers {
+  puts $channel [string map {\\ {}} [[lindex $entry 0] getName]]
+}
+close $channel
 set channel [open [file join $report_dir clocks.txt] w]
 puts $channel [join $clock_report \n]
 close $channel

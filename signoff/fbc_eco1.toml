@@ -1,5 +1,5 @@
 # Sign-off configuration of ECO 1, the coding restriction, on release 1.2's routed database
-include = ["signoff/fbc.limits.toml", "signoff/fbc_crossings.toml"]
+include = ["signoff/fbc.limits.toml", "signoff/fbc_crossings.toml", "signoff/fbc_eco1_frozen.toml"]
 design = "build/eco1/design.json"
 patience = 3
 
@@ -62,12 +62,11 @@ to = ["u_mode_select.g_frame_coding[*].set_coding"]
 gated_by = ["u_apb_regs.u_commit_request_sync.sync_out"]
 reason = "CODING's committed copy is written with the committed bases, only while no commit is pending or while the core is held in reset, and the commit request rises at or after that write and stays up until the core acknowledges. The core takes it into a generation's pair only through commit_offer, which follows the synchronized commit request"
 
-# Frozen on release 1.2's routed database
-[frozen]
-start = "build/flow/results/asap7/fbc/eco/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-layers = ["M8", "M9"]
-reason = "ECO 1 changes release 1.2's routed database in place: only the coding restriction's cones, the gates that they leave dead, the fill and the new flops on the clock tree may differ"
+# Frozen on release 1.2's routed database: the table, with every removed cell and new register
+# excepted, is written by the ECO run, and the committed copy must equal it
+[[rebuilt]]
+committed = "signoff/fbc_eco1_frozen.toml"
+built = "build/eco1/fbc_eco1_frozen.toml"
 
 # ECO goals
 [[goal]]
