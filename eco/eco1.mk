@@ -61,7 +61,7 @@ $(ECO1_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_final.odb $(FLOW_STAMPS)/eco1.sha
 	  ECO_SLOW_LIBERTY="$(call views_liberty,SS)" ECO_FAST_LIBERTY="$(call views_liberty,FF)" \
 	  CONSTRAINTS_FILE=$(abspath flow/fbc_flow.sdc) FUNCTIONAL_SDC=$(abspath constraints/fbc_func.sdc) \
 	  DONT_USE_CELLS="$(call flow_setting,DONT_USE_CELLS)" FILL_CELLS="$(call flow_setting,FILL_CELLS)" \
-	  HOLD_BUFFER_PERCENT="$(call flow_setting,HOLD_BUFFER_PERCENT)" \
+	  HOLD_BUFFER_PERCENT="$(call flow_setting,HOLD_BUFFER_PERCENT)" SLEW_MARGIN="$(call flow_setting,SLEW_MARGIN)" \
 	  SETUP_SLACK_MARGIN="$(call flow_setting,ECO_SETUP_SLACK_MARGIN)" $(ECO1_ARGS) \
 	  $(PNR_RUN) eco/eco1.tcl > $(FLOW_WORK)/eco1.log 2>&1 || { tail -20 $(FLOW_WORK)/eco1.log; exit 1; }
 	cp $(ECO_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_1_fill.sdc

@@ -513,11 +513,12 @@ for {set round 1} {$round <= 3} {incr round} {
   set limit_faults [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   puts [format "ECO: repair round %d from setup %.1f ps, hold %.1f ps, %d slew and load violations" \
     $round $setup_slack $hold_slack $limit_faults]
-  if {$setup_slack >= $setup_margin && $hold_slack >= 0 && $limit_faults == 0} {
+  if {$round > 1 && $setup_slack >= $setup_margin && $hold_slack >= 0 && $limit_faults == 0} {
     break
   }
-  if {$limit_faults > 0} {
-    repair_design
+  # Slew is aimed well under the limit, as in the flow, since the data slew target is tighter
+  if {$round == 1 || $limit_faults > 0} {
+    repair_design -slew_margin $::env(SLEW_MARGIN)
   }
   if {$setup_slack < $setup_margin} {
     repair_edits_setup $setup_margin
