@@ -18,6 +18,10 @@ CODING_PALETTE = 1
 CODING_DELTA = 2
 CODING_NAMES = {CODING_RAW: "raw", CODING_PALETTE: "palette", CODING_DELTA: "delta"}
 
+# Bits of the CODING register, the restriction that a frame takes with its bases
+PALETTE_OFF = 1
+DELTA_OFF = 2
+
 KIND_HEADER = 1
 KIND_BEAT = 2
 KIND_END = 3
@@ -298,15 +302,18 @@ class BlockResult:
     payload: list
 
 
-def encode_block(beats, palette, generation):
+def encode_block(beats, palette, generation, restriction=0):
     codable, classes, _, palette_bits, palette_payload = palette_encode(beats, palette)
     widths, delta_bits, delta_payload = delta_encode(beats)
     palette_beats = beats_for(palette_bits)
     delta_beats = beats_for(delta_bits)
+    palette_allowed = not restriction & PALETTE_OFF
+    delta_allowed = not restriction & DELTA_OFF
 
-    if codable and palette_beats <= delta_beats and palette_beats < RAW_BEATS:
+    if (palette_allowed and codable and palette_beats < RAW_BEATS
+            and (palette_beats <= delta_beats or not delta_allowed)):
         coding, payload = CODING_PALETTE, palette_payload
-    elif delta_beats < RAW_BEATS:
+    elif delta_allowed and delta_beats < RAW_BEATS:
         coding, payload = CODING_DELTA, delta_payload
     else:
         coding, payload = CODING_RAW, list(beats)
@@ -319,14 +326,17 @@ def encode_block(beats, palette, generation):
 
 @dataclass
 class Bases:
+    """A committed set: the three bases and the CODING restriction that travel together."""
     palette_base: int
     meta_base: int
     data_base: int
+    coding: int = 0
 
     def aligned(self):
         return Bases(self.palette_base & ADDRESS_MASK & ~0xFF,
                      self.meta_base & ADDRESS_MASK & ~0x7,
-                     self.data_base & ADDRESS_MASK & ~0xFF)
+                     self.data_base & ADDRESS_MASK & ~0xFF,
+                     self.coding & (PALETTE_OFF | DELTA_OFF))
 
 
 @dataclass
@@ -415,7 +425,8 @@ class Model:
 
         number = len(self.result.blocks)
         (coding, payload, metadata, classes, widths,
-         codable, palette_beats, delta_beats) = encode_block(beats, self.palette, self.generation)
+         codable, palette_beats, delta_beats) = encode_block(beats, self.palette, self.generation,
+                                                             self.bases.coding)
         block = BlockResult(number, self.frame, index, self.generation, coding, len(payload),
                             metadata, classes, widths, codable, palette_beats, delta_beats,
                             payload)
@@ -592,6 +603,9 @@ def round_trip_errors(stimulus, frame_bases, writes, entries=32):
             if decoded is None:
                 errors.append(f"{where}: coding {coding} with {beat_count} beats")
                 continue
+            barred = {CODING_PALETTE: PALETTE_OFF, CODING_DELTA: DELTA_OFF}.get(coding, 0)
+            if bases.coding & barred:
+                errors.append(f"{where}: {CODING_NAMES[coding]} coding under CODING {bases.coding}")
             if decoded != beats:
                 errors.append(f"{where}: {CODING_NAMES[coding]} payload decodes to other pixels")
 
@@ -685,8 +699,10 @@ def write_lines(writes):
     return lines
 
 
+# CODING sits above the bases, so a line of a frame without a restriction keeps its 30 digits
 def config_lines(frame_bases):
-    return [f"{b.palette_base << 80 | b.meta_base << 40 | b.data_base:030x}" for b in frame_bases]
+    return [f"{b.coding << 120 | b.palette_base << 80 | b.meta_base << 40 | b.data_base:030x}"
+            for b in frame_bases]
 
 
 def coding_lines(blocks):
@@ -704,7 +720,8 @@ def read_stimulus(path):
 
 def read_config(path):
     mask = ADDRESS_MASK
-    return [Bases(word >> 80 & mask, word >> 40 & mask, word & mask) for word in read_hex(path)]
+    return [Bases(word >> 80 & mask, word >> 40 & mask, word & mask, word >> 120 & 3)
+            for word in read_hex(path)]
 
 
 def save_lines(path, lines):
@@ -717,7 +734,8 @@ def save_lines(path, lines):
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Model the compressor on a stimulus file.")
     parser.add_argument("stim", help="stimulus, one {tuser, tdata} beat a line")
-    parser.add_argument("config", help="bases, one {palette, meta, data} line a frame")
+    parser.add_argument("config", help="committed sets, one {coding, palette, meta, data} line a "
+                                       "frame")
     parser.add_argument("--entries", type=int, default=32, help="palette entries")
     parser.add_argument("--writes", help="write the expected AXI writes here")
     parser.add_argument("--codings", help="write the per-block codings here")

@@ -411,3 +411,104 @@ def test_new_palette_base_alone_does_not_help():
     with_old = fbc.decode_surface(result.writes, BASES, SURFACE_BLOCKS)
     assert with_old.stale_blocks() == list(range(REDRAWN))
     assert all(block.pixels != update for block in with_old.blocks[:REDRAWN])
+
+
+# Coding restriction
+
+NEAR = [fbc.pack_pixel(0xA0 + k, 0x40, 0x80, 0xFF) for k in range(4)]
+# Every channel of the far colours differs by 0x80, which takes all 8 bits of a residual
+FAR = [0x10204080, 0x90A0C000]
+DARKER = fbc.pack_pixel(0x2F, 0x30, 0x30, 0xFF)
+LIGHTER = fbc.pack_pixel(0x30, 0x30, 0x30, 0xFF)
+
+
+def restricted(coding, bases=BASES):
+    return fbc.Bases(bases.palette_base, bases.meta_base, bases.data_base, coding)
+
+
+def step(left, right):
+    return [[left if x < 4 else right for x in range(8)] for _ in range(8)]
+
+
+def restriction_stimulus():
+    # Ranks after the first frame: lighter, darker, the two far colours, then the near ones
+    warm_up = ([solid(LIGHTER)] * 3 + [solid(DARKER)] * 2 + [solid(c) for c in FAR]
+               + [solid(c) for c in NEAR])
+    checker = [[FAR[(x + y) % 2] for x in range(8)] for y in range(8)]
+    near = [[NEAR[(3 * x + y) % 4] for x in range(8)] for y in range(8)]
+    gradient = [[fbc.pack_pixel(3 * x, 5 * y, 7, 255) for x in range(8)] for y in range(8)]
+    noise = [[(0x9E3779B9 * (8 * y + x + 1)) & 0xFFFFFFFF for x in range(8)] for y in range(8)]
+    shown = [solid(LIGHTER), step(LIGHTER, DARKER), checker, near, gradient, noise]
+    return frame_stimulus(warm_up) + frame_stimulus(shown)
+
+
+P, D, R = fbc.CODING_PALETTE, fbc.CODING_DELTA, fbc.CODING_RAW
+
+# Solid (palette 0 beats, delta 1), step (tie at 1), far checker (palette 1, delta 16), near
+# colours (palette 3, delta 2), gradient (delta 4, not codable) and noise
+RESTRICTED_CODINGS = {
+    0: [(P, 0), (P, 1), (P, 1), (D, 2), (D, 4), (R, 16)],
+    fbc.PALETTE_OFF: [(D, 1), (D, 1), (R, 16), (D, 2), (D, 4), (R, 16)],
+    fbc.DELTA_OFF: [(P, 0), (P, 1), (P, 1), (P, 3), (R, 16), (R, 16)],
+    fbc.PALETTE_OFF | fbc.DELTA_OFF: [(R, 16)] * 6,
+}
+
+
+@pytest.mark.parametrize("coding", sorted(RESTRICTED_CODINGS))
+def test_restriction_bars_codings(coding):
+    stimulus = restriction_stimulus()
+    frame_bases = [BASES, restricted(coding)]
+    result = fbc.run(stimulus, frame_bases)
+
+    shown = [b for b in result.blocks if b.frame == 1]
+    assert [b.palette_codable for b in shown] == [True, True, True, True, False, False]
+    assert [(b.palette_beats, b.delta_beats) for b in shown] == [(0, 1), (1, 1), (1, 16), (3, 2),
+                                                                 (3, 4), (3, 16)]
+    assert [(b.coding, b.beats) for b in shown] == RESTRICTED_CODINGS[coding]
+    assert all(b.metadata & 3 == b.coding and b.metadata >> 2 & 0x1F == b.beats for b in shown)
+    assert fbc.round_trip_errors(stimulus, frame_bases, result.writes) == []
+
+
+def test_restriction_leaves_palette_and_record_alone():
+    stimulus = restriction_stimulus() + frame_stimulus([solid(LIGHTER)])
+    results = [fbc.run(stimulus, [BASES, restricted(coding), BASES]) for coding in range(4)]
+    for result in results[1:]:
+        assert result.palettes == results[0].palettes
+        assert result.tables == results[0].tables
+        records = [w for w in result.writes if w.kind == "palette"]
+        assert records == [w for w in results[0].writes if w.kind == "palette"]
+
+    # The frame after a restricted one is coded as before once its own set lifts the restriction
+    assert [(b.coding, b.beats) for b in results[3].blocks if b.frame == 2] == [(P, 0)]
+
+
+def test_delta_off_on_the_first_frame_leaves_raw_only():
+    stimulus = restriction_stimulus()
+    result = fbc.run(stimulus, [restricted(fbc.DELTA_OFF), BASES])
+    assert {b.coding for b in result.blocks if b.frame == 0} == {R}
+    assert [(b.coding, b.beats) for b in result.blocks if b.frame == 1] == RESTRICTED_CODINGS[0]
+
+
+def test_restriction_defaults_to_none():
+    assert BASES.coding == 0
+    stimulus = restriction_stimulus()
+    plain = fbc.run(stimulus, [BASES, BASES])
+    assert plain.writes == fbc.run(stimulus, [BASES, restricted(0)]).writes
+    assert [(b.coding, b.beats) for b in plain.blocks if b.frame == 1] == RESTRICTED_CODINGS[0]
+
+
+def test_round_trip_flags_a_barred_coding():
+    stimulus = restriction_stimulus()
+    result = fbc.run(stimulus, [BASES, BASES])
+    errors = fbc.round_trip_errors(stimulus, [BASES, restricted(fbc.PALETTE_OFF)], result.writes)
+    assert errors == [f"block {11 + n} (index {hex(n)}): palette coding under CODING 1"
+                      for n in range(3)]
+
+
+def test_config_line_carries_the_restriction(tmp_path):
+    lines = fbc.config_lines([BASES, restricted(3)])
+    assert lines == ["000000100000000020000000010000", "3000000100000000020000000010000"]
+    assert len(lines[0]) == 30
+    path = tmp_path / "config.hex"
+    fbc.save_lines(path, lines)
+    assert fbc.read_config(path) == [BASES, restricted(3)]

@@ -430,6 +430,173 @@ def counts():
     return case
 
 
+# Coding restriction (ECO 1). CODING travels in the committed set with the bases, so each frame
+# of these cases gives its value with its bases.
+
+def coded(bases, coding):
+    return fbc.Bases(bases.palette_base, bases.meta_base, bases.data_base, coding)
+
+
+# Every channel of the two far colours differs by 0x80, which takes all 8 bits of a residual, and
+# the near colours differ in red alone.
+LIGHT = fbc.pack_pixel(0x58, 0x60, 0x68, 0xFF)
+DARK = fbc.pack_pixel(0x57, 0x60, 0x68, 0xFF)
+FAR = [fbc.pack_pixel(0x18, 0x30, 0x48, 0xE0), fbc.pack_pixel(0x98, 0xB0, 0xC8, 0x60)]
+NEAR = [fbc.pack_pixel(0xC0 + k, 0x20, 0x90, 0xFF) for k in (3, 2, 1, 0)]
+
+
+def ramp():
+    """Near colours that fall by at most 1 in red from each pixel to the next, so delta takes one
+    beat, while their ranks of 4 and more put every sub-block in class 3."""
+    return [[NEAR[min(3, (x + y) // 4)] for x in range(8)] for y in range(8)]
+
+
+def checker():
+    return [[FAR[(x + y) % 2] for x in range(8)] for y in range(8)]
+
+
+def restriction_frame(rng):
+    """A frame in which palette, delta and raw each win some blocks, and whose samples rank the
+    same palette again, so that every later frame of these blocks is coded from one palette."""
+    return ([noise(rng), gradient(rng, 3)]
+            + [solid(LIGHT)] * 3 + [solid(DARK)] * 2 + [solid(c) for c in FAR]
+            + [solid(c) for c in NEAR]
+            + [step(LIGHT, DARK), checker(), ramp(), scatter(rng, [LIGHT, DARK] + FAR),
+               gradient(rng, 6, jitter=1), noise(rng), solid(LIGHT)])
+
+
+def add_frames(case, images, first_index, sets):
+    for bases in sets:
+        case.add_frame([(first_index + n, image) for n, image in enumerate(images)], bases)
+
+
+# Each frame is committed with its own value, 3 followed by 0 to lift the restriction again
+VALUE_ORDER = (0, 1, 2, 3, 0)
+
+
+def coding_values():
+    rng = random.Random(808)
+    case = Case("coding_values", "Each CODING value on frames where each coding wins.")
+    bases = fixed_bases(0x07)
+    add_frames(case, restriction_frame(rng), 0x300, [coded(bases, c) for c in VALUE_ORDER])
+    return case
+
+
+# Value committed for the reset runs: delta_off leaves the first frame raw and keeps palette
+# blocks in the second, which tells it from each other value.
+RESET_CODING = fbc.DELTA_OFF
+
+
+def coding_reset():
+    rng = random.Random(809)
+    case = Case("coding_reset", "Two frames under one committed CODING, for resets.")
+    add_frames(case, restriction_frame(rng), 0x400, [coded(fixed_bases(0x08), RESET_CODING)] * 2)
+    return case
+
+
+# Frames of the commit run: CODING alone changes, a frame keeps the set before it, and the bases
+# change with CODING at frame 4.
+COMMIT_CODINGS = (2, 1, 1, 3, 0, 2, 2, 0)
+COMMIT_BASES_CHANGE = 4
+
+
+def coding_commits():
+    rng = random.Random(810)
+    case = Case("coding_commits", "CODING committed while frames run.")
+    images = restriction_frame(rng) + [gradient(rng, 2), noise(rng), scatter(rng, FAR), solid(DARK)]
+    sets = []
+    for frame, coding in enumerate(COMMIT_CODINGS):
+        region = 0x09 if frame < COMMIT_BASES_CHANGE else 0x0A
+        sets.append(coded(fixed_bases(region), coding))
+    add_frames(case, images, 0x500, sets)
+    return case
+
+
+# Frames with raw tails, each under another value than the frame before
+FLIGHT_CODINGS = (0, 1, 0, 2, 3, 0)
+
+
+def coding_flight():
+    rng = random.Random(811)
+    case = Case("coding_flight", "Frames whose raw tails are written while the next frame runs "
+                                 "under another CODING.")
+    images = ([solid(LIGHT), solid(NEAR[0]), step(LIGHT, DARK)] + [solid(DARK)] * 2
+              + [solid(c) for c in FAR] + [solid(c) for c in NEAR[1:]]
+              + [gradient(rng, 4), noise(rng), ramp(), scatter(rng, [LIGHT, DARK] + FAR)]
+              + [solid(LIGHT)] * 2 + [checker(), noise(rng), checker(), gradient(rng, 5), noise(rng)])
+    bases = fixed_bases(0x0B)
+    add_frames(case, images, 0x600, [coded(bases, c) for c in FLIGHT_CODINGS])
+    return case
+
+
+# CODING and the bases committed around the first frame of each pair, as in the commits case.
+# That frame may take the new set or keep the set before, so kept.hex holds the writes with every
+# such frame at the set and CODING of the frame before. Its blocks take as many beats under either
+# value, which keeps the two files burst for burst.
+RACE_OFFSETS = 8
+RACE_PHASES = 2
+RACE_PAIRS = RACE_OFFSETS * RACE_PHASES
+
+
+def race_frame(rng):
+    return [step(LIGHT, DARK), gradient(rng, 3), halves(LIGHT, DARK), noise(rng)]
+
+
+def coding_race():
+    rng = random.Random(813)
+    case = Case("coding_race", "CODING committed with the bases around frame starts.")
+    sets = []
+    while len(sets) < RACE_PAIRS + 1:
+        bases = fbc.Bases(palette_base=rng.getrandbits(32) << 8, meta_base=rng.getrandbits(37) << 3,
+                          data_base=rng.getrandbits(32) << 8, coding=(len(sets) + 1) % 2)
+        if all(differs(bases, other) for other in sets):
+            sets.append(bases)
+    case.add_frame(list(zip(rng.sample(range(1 << 24), 4), race_frame(rng))), sets[0])
+    for pair in range(RACE_PAIRS):
+        for _ in range(2):
+            case.add_frame(list(zip(rng.sample(range(1 << 24), 4), race_frame(rng))),
+                           sets[pair + 1])
+    return case
+
+
+def kept_bases(case):
+    """The sets of a race case when the first frame of every pair keeps the set before."""
+    return [case.bases[frame - 1] if frame % 2 else bases for frame, bases in enumerate(case.bases)]
+
+
+# Throughput under a restriction. The bench times blocks CODING_TIMED_SKIP to CODING_TIMED_SKIP +
+# CODING_TIMED_BLOCKS of frames 1 and 2 at their metadata beats.
+CODING_TIMED_SKIP = 16
+CODING_TIMED_BLOCKS = 64
+CODING_TIMED_FRAME = 84
+SPREAD_COLOURS = 16
+
+
+def spread_block(rng, colours):
+    """Palette colours drawn at random, whose channels span 64 values, so that every channel
+    needs a residual of 7 bits and delta takes 32 + 63 * 28 = 1796 bits, 15 beats."""
+    while True:
+        image = scatter(rng, colours)
+        widths, _, _ = fbc.delta_encode(fbc.image_to_beats(image))
+        if widths == [7] * 4:
+            return image
+
+
+def coding_throughput():
+    rng = random.Random(812)
+    case = Case("coding_throughput", "Palette-codable blocks of 15 delta beats under palette_off, "
+                                     "then under both bits.")
+    low = [0x20, 0x70, 0x40, 0x90]
+    colours = [fbc.pack_pixel(*[low[c] + rng.randrange(64) for c in range(4)])
+               for _ in range(SPREAD_COLOURS)]
+    bases = fixed_bases(0x0C)
+    case.add_frame([(0x700 + n, solid(c)) for n, c in enumerate(colours)], bases)
+    timed = [spread_block(rng, colours) for _ in range(CODING_TIMED_FRAME)]
+    add_frames(case, timed, 0x800, [coded(bases, fbc.PALETTE_OFF),
+                                    coded(bases, fbc.PALETTE_OFF | fbc.DELTA_OFF)])
+    return case
+
+
 # Checks on what each case covers
 
 def collector_events(case):
@@ -488,6 +655,26 @@ def owes_two(block):
 
 def palette_classes(blocks):
     return {c for b in blocks if b.coding == fbc.CODING_PALETTE for c in b.classes}
+
+
+def coded_under(case, result, frame, coding):
+    """Coding and beats of each block of a frame under another CODING, from the same palette."""
+    blocks = fbc.split_blocks(case.stimulus)
+    palette = result.palettes[frame]
+    outcome = []
+    for block in result.blocks:
+        if block.frame == frame:
+            coding_value, payload, *_ = fbc.encode_block(blocks[block.number][1], palette, 0, coding)
+            outcome.append((coding_value, len(payload)))
+    return outcome
+
+
+def outcome(blocks):
+    return [(b.coding, b.beats) for b in blocks]
+
+
+def winners(case, result, frame):
+    return {coding for coding, _ in coded_under(case, result, frame, 0)}
 
 
 def require(condition, case, message):
@@ -578,22 +765,113 @@ def check_coverage(case, result):
         require({b.meta_base >> 3 & 1 for b in case.bases} == {0, 1}, case,
                 "metadata bases need bit 3 both clear and set")
         require(all(codings[name] for name in codings), case, f"codings {codings}")
+    elif case.name.startswith("coding_"):
+        check_restriction(case, result, by_frame)
     elif case.name == "basecommit":
         require(codings["raw"] == len(blocks), case, "every block must be raw")
         require(len(set((b.palette_base, b.meta_base, b.data_base) for b in case.bases)) == 3,
                 case, "every frame needs its own bases")
 
 
+def check_restriction(case, result, by_frame):
+    codings = [bases.coding for bases in case.bases]
+    everything = {fbc.CODING_PALETTE, fbc.CODING_DELTA, fbc.CODING_RAW}
+
+    def moved(frame, before, after):
+        unrestricted = coded_under(case, result, frame, 0)
+        return any(old[0] == before and new.coding == after
+                   for old, new in zip(unrestricted, by_frame[frame]))
+
+    def changes(frame, blocks, coding):
+        return outcome(blocks) != [pair for block, pair in zip(by_frame[frame],
+                                                                coded_under(case, result, frame,
+                                                                            coding))
+                                   if block in blocks]
+
+    if case.name == "coding_values":
+        require(tuple(codings) == VALUE_ORDER, case, f"CODING per frame {codings}")
+        require(all(result.palettes[f] == result.palettes[1] for f in range(2, len(codings))),
+                case, "every frame after the first must be coded from one palette")
+        for frame in range(1, len(codings)):
+            require(winners(case, result, frame) == everything, case,
+                    f"frame {frame}: palette, delta and raw must each win somewhere under 0")
+        by_value = {codings[f]: f for f in range(1, len(codings))}
+        P, D, R = fbc.CODING_PALETTE, fbc.CODING_DELTA, fbc.CODING_RAW
+        require(moved(by_value[1], P, D) and moved(by_value[1], P, R), case,
+                "palette_off must turn palette blocks into delta and raw ones")
+        require(moved(by_value[2], D, P) and moved(by_value[2], D, R), case,
+                "delta_off must turn delta blocks into palette and raw ones")
+        require(all(b.coding == R for b in by_frame[by_value[3]]), case,
+                "both bits must leave raw blocks only")
+        require(outcome(by_frame[-1]) == coded_under(case, result, 1, 0), case,
+                "the last frame, back at CODING 0, must be coded as if no restriction had been")
+    elif case.name == "coding_reset":
+        require(codings == [RESET_CODING] * 2, case, f"CODING per frame {codings}")
+        for coding in range(4):
+            if coding != RESET_CODING:
+                require(any(changes(frame, by_frame[frame], coding) for frame in range(2)), case,
+                        f"the frames must tell CODING {RESET_CODING} from {coding}")
+        require(changes(0, by_frame[0], 0), case, "the first frame must show the restriction")
+    elif case.name == "coding_commits":
+        require(tuple(codings) == COMMIT_CODINGS, case, f"CODING per frame {codings}")
+        require(any(a == b for a, b in zip(case.bases, case.bases[1:])), case,
+                "a frame must keep the set of the frame before")
+        for frame in range(1, len(codings)):
+            if codings[frame] != codings[frame - 1]:
+                require(changes(frame, by_frame[frame], codings[frame - 1]), case,
+                        f"frame {frame} must show that it took its CODING")
+                require(changes(frame - 1, by_frame[frame - 1][-8:], codings[frame]), case,
+                        f"frame {frame - 1} must show in its last eight blocks that it kept its "
+                        "CODING")
+    elif case.name == "coding_flight":
+        require(tuple(codings) == FLIGHT_CODINGS, case, f"CODING per frame {codings}")
+        for frame in range(1, len(codings) - 1):
+            require(changes(frame, by_frame[frame][-3:], codings[frame + 1]), case,
+                    f"the tail of frame {frame} must show its own CODING")
+            require(changes(frame + 1, by_frame[frame + 1][:3], codings[frame]), case,
+                    f"the head of frame {frame + 1} must show its own CODING")
+        require(sum(b.coding == fbc.CODING_RAW for b in by_frame[1][-5:]) >= 3, case,
+                "frames must end with raw blocks")
+    elif case.name == "coding_race":
+        kept = fbc.run(case.stimulus, kept_bases(case), ENTRIES)
+        require([len(w.beats) for w in kept.writes] == [len(w.beats) for w in result.writes], case,
+                "kept.hex must match writes.hex burst for burst")
+        for frame in range(1, len(case.frames), 2):
+            taken = [w for w in result.writes if w.frame == frame]
+            kept_writes = [w for w in kept.writes if w.frame == frame]
+            require(case.bases[frame].coding != case.bases[frame - 1].coding, case,
+                    f"frame {frame} must change CODING")
+            require(all(a.address != b.address for a, b in zip(taken, kept_writes)), case,
+                    f"frame {frame} must write elsewhere under the set before")
+            require({b.coding for b in by_frame[frame]} != {b.coding for b in kept.blocks
+                                                             if b.frame == frame}, case,
+                    f"frame {frame} must be coded otherwise under the CODING before")
+    elif case.name == "coding_throughput":
+        require(codings[1:] == [fbc.PALETTE_OFF, fbc.PALETTE_OFF | fbc.DELTA_OFF], case,
+                f"CODING per frame {codings}")
+        timed = by_frame[1:]
+        require(all(len(blocks) >= CODING_TIMED_SKIP + CODING_TIMED_BLOCKS + 1 for blocks in timed),
+                case, "the timed frames are too short")
+        require(all(b.coding == fbc.CODING_DELTA and b.beats == 15 and b.palette_codable
+                    and b.palette_beats < b.delta_beats for b in timed[0]), case,
+                "frame 1 must be palette-codable blocks coded as delta in 15 beats")
+        require(all(b.coding == fbc.CODING_RAW for b in timed[1]), case, "frame 2 must be raw")
+
+
 # Output
 
 def case_files(case, result):
-    return {
+    files = {
         "stim.hex": fbc.stimulus_lines(case.stimulus),
         "writes.hex": fbc.write_lines(result.writes),
         "config.hex": fbc.config_lines(case.bases),
         "counts.hex": [f"{len(case.stimulus):08x}"],
         "codings.hex": fbc.coding_lines(result.blocks),
     }
+    if case.name == "coding_race":
+        kept = fbc.run(case.stimulus, kept_bases(case), ENTRIES)
+        files["kept.hex"] = fbc.write_lines(kept.writes)
+    return files
 
 
 def colour_name(value):
@@ -616,6 +894,10 @@ def readme(cases):
         f"``writes.hex`` in order. The palette has {ENTRIES} entries. Regenerate with "
         "``python3 tests/cases/generate.py`` and check the committed files with "
         "``--check``.",
+        "",
+        "The ``coding_*`` cases belong to ECO 1, the coding restriction. Their frames' sets "
+        "also hold CODING, in bits [121:120] of ``config.hex``, and the bench of the ECO "
+        "commits it with the bases. The other cases leave it at 0.",
         "",
         ".. list-table::",
         "   :header-rows: 1",
@@ -737,6 +1019,62 @@ def readme(cases):
         "random classes.",
     ]
 
+    descriptions["coding_values"] = [
+        f"Five frames of the same {len(case_named(cases, 'coding_values').frames[0])} blocks "
+        "at one set of bases, committed with CODING 0, 1, 2, 3 and 0 again. The frame mixes "
+        "noise, gradients, solid blocks of eight colours, an edge between two colours one "
+        "step apart, a checker of two colours 0x80 apart in every channel, a ramp of four near "
+        "colours and a scatter, and it ranks the same palette for the frame after it. From "
+        "the second frame on, palette, delta and raw each win some blocks without a "
+        "restriction. With ``palette_off`` the palette blocks go delta or raw, with "
+        "``delta_off`` the delta blocks go palette or raw, and with both bits every block is "
+        "raw. The last frame is coded as if no restriction had been set.",
+    ]
+    descriptions["coding_reset"] = [
+        "Two frames of the blocks of ``coding_values`` under CODING 2 (``delta_off``), "
+        "committed once. The first frame has no palette and is all raw, and the second keeps "
+        "its palette blocks, so the writes tell CODING 2 from every other value. The bench "
+        "resets the core alone and the APB side alone in the middle of this case.",
+    ]
+    descriptions["coding_commits"] = [
+        f"Eight frames of {len(case_named(cases, 'coding_commits').frames[0])} blocks, those "
+        "of ``coding_values`` and four more, under CODING "
+        + ", ".join(str(c) for c in COMMIT_CODINGS[:-1]) + f" and {COMMIT_CODINGS[-1]}. "
+        f"The bases change with CODING at frame {COMMIT_BASES_CHANGE}, and frames 2 and 6 "
+        "keep the set of the frame before. The bench commits each new value while the frame "
+        "before runs, with eight of its blocks or more still to come, and each change shows in "
+        "the last eight blocks of the frame before and in the frame that takes it.",
+    ]
+    descriptions["coding_flight"] = [
+        f"Six frames of {len(case_named(cases, 'coding_flight').frames[0])} blocks under "
+        "CODING " + ", ".join(str(c) for c in FLIGHT_CODINGS[:-1])
+        + f" and {FLIGHT_CODINGS[-1]}. Each frame begins with solid blocks and ends with "
+        "checkers, noise and a gradient. From frame 1 on, the last three blocks of a frame and "
+        "the first three of the next are coded differently under the two values, so a tail "
+        "coded under the next frame's value, or a head under the previous one, changes the "
+        "writes.",
+    ]
+    descriptions["coding_race"] = [
+        f"A first frame and then {RACE_PAIRS} pairs of frames of four blocks: an edge and two "
+        "halves between two colours one step apart, a gradient and noise. Every pair has a "
+        "set of its own that differs in every base register from all sets before it, and "
+        "CODING alternates between 0 and 1 from set to set. The edge and the halves take one "
+        "beat as palette and as delta, so a frame takes as many beats under either value. "
+        "``writes.hex`` has the first frame of every pair at its pair's set, and ``kept.hex`` "
+        "at the set and CODING of the frame before. The bench commits each pair's set around "
+        f"the first frame's start, at {RACE_OFFSETS} commit times and {RACE_PHASES} phases of "
+        "``apb_clk``, and that frame must then follow one of the two files whole.",
+    ]
+    descriptions["coding_throughput"] = [
+        f"Frame 0 holds {SPREAD_COLOURS} solid blocks of colours whose channels each span 64 "
+        f"values, and they become the palette. Frames 1 and 2 hold the same {CODING_TIMED_FRAME} "
+        "blocks of those colours drawn at random. Each is palette-codable, and every delta "
+        "channel needs 7 bits, which takes 15 beats. Frame 1 is committed with "
+        "``palette_off`` and is delta coded in 15 beats a block, frame 2 with both bits and is "
+        f"raw. The bench times blocks {CODING_TIMED_SKIP} to "
+        f"{CODING_TIMED_SKIP + CODING_TIMED_BLOCKS} of both frames at their metadata beats.",
+    ]
+
     for case, result in cases:
         title = f"``{case.name}``"
         lines += [title, "-" * len(title), ""]
@@ -747,6 +1085,10 @@ def readme(cases):
         if case.name in ("palette", "random1", "random2", "counts"):
             lines += collector_table(case)
     return lines
+
+
+def case_named(cases, name):
+    return next(case for case, _ in cases if case.name == name)
 
 
 def tie_table(result):
@@ -807,7 +1149,9 @@ def build():
     cases = []
     for case in (workload(), random_case("random1", 1, 4),
                  random_case("random2", 2, 5, wrap_frame=2),
-                 palette_case(), basecommit(), commits(), small(), counts()):
+                 palette_case(), basecommit(), commits(), small(), counts(), coding_values(),
+                 coding_reset(), coding_commits(), coding_flight(), coding_race(),
+                 coding_throughput()):
         result = fbc.run(case.stimulus, case.bases, ENTRIES)
         errors = fbc.round_trip_errors(case.stimulus, case.bases, result.writes, ENTRIES)
         if errors:
@@ -856,7 +1200,7 @@ def main():
 
     for case, result in cases:
         codings = tally(result.blocks)
-        print(f"{case.name:10s} frames {len(case.frames)} blocks {len(result.blocks):3d} "
+        print(f"{case.name:17s} frames {len(case.frames)} blocks {len(result.blocks):3d} "
               f"raw {codings['raw']:3d} palette {codings['palette']:3d} "
               f"(0 beats {codings['zero']:2d}) delta {codings['delta']:3d} round trip ok")
     if stale:
