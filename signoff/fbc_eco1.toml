@@ -72,3 +72,13 @@ built = "build/eco1/fbc_eco1_frozen.toml"
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# Throughput under the restriction: palette barred on a delta-compressible surface, and both
+# codings barred, from the bench's coding cases
+[[goal]]
+figure = "bench_coding_palette_off_block_cycles"
+max = 16.0
+
+[[goal]]
+figure = "bench_coding_raw_block_cycles"
+max = 17.0
