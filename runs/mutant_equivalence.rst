@@ -115,3 +115,108 @@ What was not checked
 - The kept part runs on ``core_clk`` alone, and the reset synchronizers' asynchronous assertion
   is taken at the clock edge. ``test_mode`` is a free input.
 - The proofs were run at the frozen size of 24 palette entries only.
+
+ECO 1: the clear bits of a core-side access
+===========================================
+
+Sign-off's mutant check on the ECO 1 configuration passes its bars, but it drew one survivor that
+the release 1.2 run did not::
+
+  survivor 10 (all): build/eco1/rtl/fbc_apb_regs.sv:249: '~access_request' stuck at 1 in
+  'core_access & ~access_request', in the logic of u_apb_regs.access_clear
+
+The ECO did not change this logic. ``access_clear`` holds the two clear bits of a write to ERROR
+while the request crosses to the core. With the request term stuck, the register loads
+``apb_pwdata[1:0]`` again at every ``apb_clk`` edge of the access phase until the acknowledge comes
+back, not only at the first one. We looked for a legal access that shows this and found none. The
+request is up only between the first edge of an access phase and either the acknowledge, after
+which ``access_done`` blocks any load until the access ends, or the edge at which the core is seen
+in reset, which drops the request and refuses the access at once. Every extra load therefore
+falls inside the access that raised the request and takes the same write data, because APB3 holds
+``apb_pwdata`` until ``apb_pready`` ends the access. A core reset in mid-access, a refused access,
+back-to-back accesses and an APB reset (which clears both copies alike) all keep to that.
+
+Proof under the APB hold rule
+-----------------------------
+
+``make mutant-proofs-eco1`` proves this from reset with the open-tool miter. The reference is
+``rtl/`` with the ECO's RTL patch, made afresh in ``build/mutants-eco1``. The kept part is
+``u_apb_regs`` with the APB and core reset synchronizers, so both clocks are free inputs and the
+two domains step in any order. The proof holds under one rule on the APB inputs, which is the
+protocol's own:
+
+  At every ``apb_clk`` edge that follows an edge at which ``apb_psel`` was high and the access had
+  not completed (``apb_penable`` and ``apb_pready`` not both high), ``apb_psel``, ``apb_paddr``,
+  ``apb_pwrite`` and ``apb_pwdata`` hold the values of that earlier edge.
+
+Nothing is assumed of ``apb_penable``, the resets, ``test_mode`` or the cut instances' outputs.
+Because sign-off names the register but the stuck term is shared by the whole load condition, we
+proved both readings: ``access_clear`` alone, and ``access_select``, ``access_write`` and
+``access_clear`` together (``access_load``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 14 30 12 12
+
+   * - Mutant
+     - APB hold rule
+     - Result
+     - ``dprove``
+     - Target
+   * - ``access_clear``, survivor 10 as drawn
+     - kept
+     - proved equal, PDR closed the 211 registers left by induction
+     - 10 s
+     - 17 s
+   * - ``access_load``, the whole load condition
+     - kept
+     - proved equal, PDR closed the 465 registers left by induction
+     - 18 s
+     - 27 s
+   * - ``access_clear``
+     - dropped
+     - not equal, asserted in frame 21
+     - 3 s
+     - 10 s
+   * - ``access_clear_zero``, clear bits loaded as 0
+     - kept
+     - not equal, asserted in frame 19
+     - 1 s
+     - 7 s
+
+Lines from ``dprove.log``::
+
+  access_clear       K-step (K= 4,I= 32):  Latches =   211. Nodes =    896. Time =     0.19 sec
+                     Invariant F[21] : 146 clauses with 0 flops (out of 211) (cex = 0, ave = 71.88)
+                     Networks are equivalent.  Time =    10.32 sec
+  access_load        Invariant F[20] : 252 clauses with 0 flops (out of 465) (cex = 0, ave = 60.97)
+                     Networks are equivalent.  Time =    17.98 sec
+
+The whole target took 40 seconds on one thread.
+
+Without the rule (``make mutant-proof-eco1 MUTANT=access_clear MUTANT_RULE=``) the proof fails::
+
+  Output 0 of miter ".../access_clear/proof/miter" was asserted in frame 21.
+  mutant access_clear: FAIL, not proved equal
+
+A frame of the model is one step in which either clock may rise, so 21 frames are about 11
+``apb_clk`` edges. In the counterexample a write to ERROR (0x008) has ``apb_pwdata`` at 1 in its
+setup phase, at 0 at the first edge of its access phase and at 1 again at the next edge, while
+``apb_psel``, ``apb_paddr`` and ``apb_pwrite`` hold. The mutant takes the new bit 0 while the
+request is up, and the difference reaches the ports in frame 21. The rule forbids exactly that
+change of ``apb_pwdata`` in mid-access, so the rule is what carries the proof. The control mutant
+``access_clear_zero`` fails under the rule, so the rule does not hide a clear that a legal write
+makes.
+
+So survivor 10 is proved equal to the patched RTL from reset for every APB master that keeps the
+protocol, and no bench test follows. Sign-off still counts it as a survivor.
+
+What was not checked
+--------------------
+
+- ``test_mode`` and both resets are free and toggle in the counterexample. The trace was read at
+  the sampled ``apb_clk`` edges only, and no bench run repeats it.
+- The synchronizers are modelled as two plain flip-flops, with no metastable settling, and the
+  reset synchronizers' assertion acts in the step in which the reset falls.
+- Registers start at zero on both sides, as in the earlier proofs.
+- The equivalence tool was not run on this mutant, and no netlist was compared.
