@@ -329,7 +329,7 @@ proc clock_port {inst} {
 }
 # Net seen through buffers from a port, or the port's own net
 proc through_buffers {net direction} {
-  for {set depth 0} {$depth < 8} {incr depth} {
+  for {set depth 0} {$depth < 64} {incr depth} {
     if {$direction == "in"} {
       set loads {}
       foreach iterm [$net getITerms] {
