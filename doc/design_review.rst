@@ -225,7 +225,7 @@ by the release's design, before the patch.
        leaf buffer may be added below that gate and is then listed.
      - Sign-off equivalence and RTL checks on the ECO's database (clock gates as enables), and the
        gate-level runs of the bench on its netlist, which commit ``palette_off`` at a frame start
-     - open
+     - closed, eco1_record (sign-off equiv and rtl, gate-level runs)
    * - E2
      - A register-by-register compare misses decision logic that writes a macro directly, or the
        unregistered ``apb_prdata`` multiplexer. A flat block under ``palette_off`` is then packed
@@ -235,7 +235,7 @@ by the release's design, before the patch.
        run between the release's netlist and the patched synthesis.
      - The ECO's compare run (``apb_prdata[1:0]`` among its 166 points); sign-off equivalence and
        RTL checks on the ECO's database; the bench's CODING read-back on its netlist
-     - open
+     - closed, eco1_record (sign-off equiv, rtl and gatesim)
    * - E3
      - The routed database is full of fill, so there are no free sites, and removing fill counts
        as removed start cells. New M1 pins may have no M2 access under nets that are not rerouted,
@@ -246,7 +246,7 @@ by the release's design, before the patch.
        the trunk and the M8 and M9 grid held.
      - The ECO run's router check with no violation; sign-off frozen placement with only the
        listed exceptions
-     - open
+     - closed, eco1_record (no router violation; frozen placement with 350 listed removals)
    * - E4
      - A new flop on a leaf delays the other flops of that leaf, whose hold paths kept a few ps
        after release 1.2's repair. Loaded beat-sum registers and the new scan nets lie in no
@@ -255,7 +255,7 @@ by the release's design, before the patch.
      - Every path whose net, launch or capture clock pin the ECO touched is repaired, the new scan
        nets and loaded leaf nets included.
      - Sign-off hold at FF in both modes on the ECO's database
-     - open
+     - closed, eco1_record (hold at FF +6.3 ps in both modes)
    * - E5
      - After CODING = 3 is committed and taken, a core reset returns the core's copies to 0. If no
        commit follows, the next frame copies the other generation's 0 and codes palette and delta
@@ -266,7 +266,7 @@ by the release's design, before the patch.
        before that. The plan now says so.
      - Bench: core reset alone in mid-traffic with CODING committed and already taken, then a
        frame with no further commit
-     - open
+     - closed, bench on eco1_record
    * - E6
      - The outcome of a commit that an APB reset meets was not stated. The frame could take the
        new CODING or keep the old one.
@@ -274,9 +274,10 @@ by the release's design, before the patch.
      - Stated in the plan, from the release's commit rules: the pending commit is dropped with
        its request unless a frame start falls within the two core cycles in which the offer is
        still seen, and a frame takes bases and CODING together either way.
-     - Bench: APB reset alone in mid-traffic with a commit pending, then an access in the first
-       cycle after it
-     - open
+     - Bench ``apb_reset``: an APB reset alone in frame 0 with CODING committed and taken, a read
+       of CODING in the first cycle after it, and the later frames at the kept value. A commit
+       still pending when the APB reset asserts has no directed case
+     - open for the pending commit; the rest passes on eco1_record
    * - E7
      - An added leaf buffer would have its input on a trunk net, which the ECO holds in place, so
        it would stay open or reroute the trunk below M6.
@@ -284,7 +285,7 @@ by the release's design, before the patch.
      - A leaf buffer, if one is needed, takes its input from a leaf net of the same gate, is
        placed with the other new cells and is listed. The reach is 20 um.
      - The ECO run's log (leaf buffers added); check-trunk and check-clock on the ECO's database
-     - open
+     - closed, eco1_record (no leaf buffer needed; check-trunk and check-clock pass)
    * - E8
      - A whole-block repair resizes, moves or removes start cells, or adds cells after routing, so
        the frozen placement fails or nets stay open.
@@ -292,18 +293,18 @@ by the release's design, before the patch.
      - Start cells are held against the repair, which sizes new cells and adds buffers. Those are
        legalized with the start locked and routed, and timing is read again before fill.
      - Sign-off frozen and routing checks on the ECO's database, with ``cells_moved`` at 0
-     - open
+     - closed, eco1_record (cells moved 0, resized 0)
    * - E9
      - The plan gave the palette payload as at most 10 beats, where it is at most 3. A check written
        from the figure would pass a wrong beat count.
      - Low
      - Corrected to 3 beats (320 index bits).
      - Bench: every write compared with the model's beats, on the coding cases too
-     - open
+     - closed, plan corrected; bench on eco1_record
    * - E10
      - The ECO's goals named setup at SS in ``func`` only, where the new scan nets are timed in
        ``shift``.
      - Low
      - The goals name setup and hold in every mode at SS and FF.
      - Sign-off slack on the ECO's database, both modes and corners
-     - open
+     - closed, eco1_record (slack in both modes at SS, TT and FF)

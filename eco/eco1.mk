@@ -98,3 +98,9 @@ check-floorplan-eco1: eco1
 .PHONY: signoff-eco1-bench
 signoff-eco1-bench: $(ECO1_DIR)/design.json
 	signoff run signoff/fbc_eco1.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci-eco1-bench
+
+# Picture of the ECO's cells against release 1.2's database, for runs/eco1
+ECO1_PICTURE ?= runs/eco1.png
+.PHONY: eco1-picture
+eco1-picture: eco1
+	python3 eco/eco_picture.py $(ECO_RESULTS)/6_final.def $(ECO1_RESULTS)/6_final.def $(ECO1_PICTURE)

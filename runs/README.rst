@@ -345,6 +345,19 @@ something is beside this table.
      - no marker in the judged rules
      - 45,907 placed
      - 6,392 cells, 1,319 macros
+   * - `eco1`_ (eco1_record)
+     - release 1.2's database with ECO 1, the coding restriction, at commit ada0d8a: patched
+       synthesis, 166 compare points, 519 cone cells and 8 registers copied in, 350 dead gates
+       removed, ``make eco1``
+     - ECO routed and repaired, whole sign-off of ``fbc_eco1`` (SIGNOFF PASS), own checks,
+       ``check-handoff``
+     - +64.1
+     - 0
+     - +6.3
+     - none left after detailed routing
+     - no marker in the judged rules
+     - 46,190 placed
+     - 6,413 cells, 1,319 macros
 
 Records of work that was not a run of the flow: `power_split`_ (where release 1.1's power goes),
 `trunk_pieces`_ (the trunk pieces below M6 and the
@@ -374,3 +387,4 @@ check's tolerances), `handoff_views`_ (the hand-off set and its SDC) and `mutant
 .. _skew_rebalance: skew_rebalance.rst
 .. _handoff_views: handoff_views.rst
 .. _mutant_equivalence: mutant_equivalence.rst
+.. _eco1: eco1.rst
