@@ -358,6 +358,18 @@ something is beside this table.
      - no marker in the judged rules
      - 46,190 placed
      - 6,413 cells, 1,319 macros
+   * - `release_1.3`_
+     - eco1_record's flow at commit dd38081, release 1.2's database and ECO 1 on it; fresh
+       clone, empty build folder, ``make release``
+     - whole sign-off of both configurations under the release bars (SIGNOFF PASS), own checks
+       on both databases, ``check-handoff`` on the ECO's views
+     - +64.1
+     - 0
+     - +6.3
+     - none left after detailed routing
+     - no marker in the judged rules
+     - 46,190 placed
+     - 6,413 cells, 1,319 macros
 
 Records of work that was not a run of the flow: `power_split`_ (where release 1.1's power goes),
 `trunk_pieces`_ (the trunk pieces below M6 and the
@@ -388,3 +400,4 @@ check's tolerances), `handoff_views`_ (the hand-off set and its SDC) and `mutant
 .. _handoff_views: handoff_views.rst
 .. _mutant_equivalence: mutant_equivalence.rst
 .. _eco1: eco1.rst
+.. _release_1.3: release_1.3.rst
