@@ -136,7 +136,7 @@ Excerpt of the script's output on this run::
   Total at TT: 55.038 mW from Liberty, 24.000 mW fixed for 6 register files, 79.038 mW in all
   power-split: PASS, 79.038 mW against sign-off's 79.038 mW (0.00%)
 
-The total is 0.34% below release 1.1's, against the issue's aim of 5%. The SLVT share fell from
+The total is 0.34% below release 1.1's, against the aim of 5%. The SLVT share fell from
 5.0% to 2.7% of cells, and the tree's SLVT buffers from 136 to 62. The registers' clock pins draw
 6.74 mW (6.91 in release 1.1) and the register files' clock pins 32.28 mW in both. What limits
 the figure is set out in runs/power_recovery: 56.3 mW is the register files' fixed figure and the
