@@ -1265,8 +1265,9 @@ script and settings. The ECO script then works on a copy of release 1.2's routed
    register by register, lists the compare points (registers, macro input pins and output ports)
    that differ or are new.
 2. Every gate in the patched synthesis's fan-in cone of those points, back to registers, macro
-   outputs and input ports, is counted before the first run and copied into the database with a
-   new name. The cone's inputs join the nets of the database's registers, macro pins and ports of
+   outputs, input ports and the cells that the RTL instantiates by name (such as the reset
+   synchronizers' test multiplexers, which both netlists share), is counted before the first run
+   and copied into the database with a new name. The cone's inputs join the nets of the database's registers, macro pins and ports of
    the same names. A changed register keeps its cell and place, and only its D pin moves to the new
    cone. Each new flop becomes a scan flop.
 3. Gates of the old copy that drive nothing after the move are removed, one level at a time, and
@@ -1279,9 +1280,12 @@ script and settings. The ECO script then works on a copy of release 1.2's routed
    and ``apb_clk``. Where no such leaf lies within 20 um, one leaf buffer is added with its input
    on the nearest such leaf net, never on a trunk net, placed with the other new cells in step 4,
    and listed.
-6. The new flops are stitched into a chain of their own domain just ahead of its scan-out: the APB
-   flops into chain 15 and the core flops into the shortest core chain. The scan check's chain
-   file is written again from the database.
+6. The new flops are stitched into a chain of their own domain near its scan-out, ahead of the
+   chain's last register, because a chain may not end on a register that takes data from the other
+   clock and the generation flops take the committed value. The APB flops go into chain 15 and the
+   core flops into the core chain whose last register lies nearest to them, which keeps the core
+   chains within the balance of the scan rules. The scan check's chain file is written again from
+   the database.
 7. Nets whose pins changed are rerouted with the trunk held in place and the M8 and M9 grid
    untouched, and the router must end with no violation.
 8. Setup, hold and slew are repaired on extracted wires across the whole block, so every path
