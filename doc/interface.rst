@@ -999,6 +999,13 @@ follow from them.
   and the shadow CODING are kept. The first frame after the reset takes the committed set that the
   APB side offers again, so it is coded under the CODING committed last. If no commit has been
   made since the last APB reset, nothing is offered, and the first frame is coded under 0.
+* A commit still pending when an APB reset asserts is dropped, with bases and CODING together. The
+  APB side clears its commit request at the first ``apb_clk`` edge at which the reset is applied,
+  up to one ``apb_clk`` period after ``apb_rst_n`` falls, and the core sees the request fall two
+  ``core_clk`` edges later. A frame whose first beat is taken at the third ``core_clk`` edge after
+  that ``apb_clk`` edge, or later, keeps the set of the frame before it, since the synchronizer
+  can take one edge more to see the request fall. One whose first beat is
+  taken earlier may take the dropped commit, as one whole set.
 * An APB reset alone returns the shadow CODING to 0, and reads of CODING return 0 from the first
   access after it. The committed copy is not reset and no commit is pending, so the core's copies
   are kept: every frame that starts without a new commit copies the value of the frame before it,

@@ -1213,10 +1213,12 @@ APB reset, also one that a frame had already taken, and the core accepts no bloc
 stands. The first frame after a core reset is therefore coded under the value committed last, and
 under 0 only if nothing has been committed since the last APB reset. An APB reset returns the shadow
 CODING to 0 and leaves the committed copy and the core's copies alone. A commit still pending when
-the APB reset asserts is dropped with its request, unless a frame start falls in the two core
-cycles in which the core still sees the offer, and either way a frame takes bases and CODING
-together as one set. Until the next commit the core goes on with the value that its running set
-holds, and the shadow reads 0. A commit while one is pending is ignored, and CODING's shadow
+the APB reset asserts is dropped with its request. The request is a register of the APB side,
+cleared at the first ``apb_clk`` edge of the reset, and the core sees it through two flops, so a
+frame whose first beat is taken before the third ``core_clk`` edge after that ``apb_clk`` edge may
+still take the commit, and one taken at that edge or later keeps the set of the frame before it.
+Either way a frame takes bases and CODING together as one set. Until the next commit the core goes
+on with the value that its running set holds, and the shadow reads 0. A commit while one is pending is ignored, and CODING's shadow
 keeps the new value. Two frames in flight each keep the value that they took, so the tail of a
 frame with ``palette_off`` is written without palette blocks while the next frame already codes
 palette blocks.
