@@ -271,13 +271,19 @@ by the release's design, before the patch.
      - The outcome of a commit that an APB reset meets was not stated. The frame could take the
        new CODING or keep the old one.
      - Medium
-     - Stated in the plan, from the release's commit rules: the pending commit is dropped with
-       its request unless a frame start falls within the two core cycles in which the offer is
-       still seen, and a frame takes bases and CODING together either way.
+     - Stated in the plan and the interface specification, from the release's commit rules: the
+       pending commit is dropped with its request, which the APB side clears at the first
+       ``apb_clk`` edge of the reset, so a frame whose first beat comes before the third
+       ``core_clk`` edge after that edge may still take it, and a frame takes bases and CODING
+       together either way. The first statement counted two core cycles from the fall of
+       ``apb_rst_n``, and the bench case written from it failed on the design at +2.4 cycles; the
+       statement was corrected, not the design.
      - Bench ``apb_reset``: an APB reset alone in frame 0 with CODING committed and taken, a read
-       of CODING in the first cycle after it, and the later frames at the kept value. A commit
-       still pending when the APB reset asserts has no directed case
-     - open for the pending commit; the rest passes on eco1_record
+       of CODING in the first cycle after it, and the later frames at the kept value; then
+       ``coding_pending``, a commit pending at an APB reset with the next frame starting at
+       offsets from before the fall to after the third ``core_clk`` edge after the reset's first
+       ``apb_clk`` edge, each frame at one whole set
+     - closed, bench after release 1.3 (run eco1-tb3-bench)
    * - E7
      - An added leaf buffer would have its input on a trunk net, which the ECO holds in place, so
        it would stay open or reroute the trunk below M6.

@@ -76,6 +76,15 @@ release work, from a core reset with its first set committed during the reset.
      - An APB reset alone in frame 0, with a CODING read in the first cycle after it (0). The rest
        of the frames keep 2 at the kept bases, and a core reset with no commit since gives
        ``small`` at zero bases under 0.
+   * - ``apb_reset``
+     - ``coding_pending``
+     - Six APB resets alone, each with bases and CODING committed and pending, while the next
+       frame's first beat is taken at offsets from before the fall of ``apb_rst_n`` to past the
+       third ``core_clk`` edge after the reset's first ``apb_clk`` edge. That frame and the one
+       after it, which has no commit, follow the whole new set or the whole old one; a frame that
+       starts before the reset must take the new set, and one that starts at that third edge or
+       later the old. CTRL and CODING read 0 in the first access after the reset, and a commit
+       made after it is taken at the next frame start.
    * - ``apb``
      - register checks, ``coding_flight``
      - CODING's reset value, bits [1:0] only, unmapped writes and reads in core reset; six frames
@@ -103,7 +112,10 @@ Limits of these cases:
   APB reset. The replay of ``small`` tells 0 from 2 and 3, not from 1.
 * The workload run, whose activity gives power, ends with about 3,800 cycles of coding traffic,
   which moves the ECO's power a little against the release's.
-* The coding vector sets bring the vectors to 6.00 MB at 24 entries, against the generator's
-  limit of 6 MiB.
+* The coding vector sets bring the vectors to 6.08 MB at 24 entries and 6.26 MB at 48, against
+  the generator's limit of 6 MiB (6.29 MB).
+* The APB reset with a commit pending runs at one phase of ``apb_clk``. A frame start before the
+  third ``core_clk`` edge after the reset's first ``apb_clk`` edge may take either set, so the
+  edge at which the core stops seeing the offer is bounded there but not pinned.
 * The bench at 48 entries (``make check-entries``) is the release's; the patched bench was not
   run at 48 entries, though its vectors generate and pass their own checks at 32 and 48.

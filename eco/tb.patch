@@ -130,7 +130,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
      for (int r = 0; r < 6; r++)
        apb.expect_read(base_registers[r], 32'ha5a5_a5a5 & base_masks[r], 32'hffff_ffff, "base after unmapped writes");
  
-@@ -1758,6 +1789,311 @@
+@@ -1758,6 +1789,447 @@
      $display("%0t: %0d read returns checked", $realtime, display.returns_out);
    endtask
  
@@ -283,6 +283,142 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
 +    wait_complete();
 +    wait_idle();
 +    check_counts(stream.blocks, 1);
++  endtask
++
++  // A commit of CODING and the bases still pending when the APB side alone is reset, with the next
++  // frame's first beat taken at six times around the reset. The reset applies at the first apb_clk
++  // edge at or after the fall of apb_rst_n, and the core may still see the offer for two core_clk
++  // edges after that. A frame that starts before the fall must take the committed set, and one
++  // that starts at the third core_clk edge after that apb_clk edge or later must keep the set
++  // before. The frame after it has no commit, so both follow writes.hex or kept.hex whole.
++  // The third frame of each step is committed after the reset and must be written at its own set.
++  localparam int PENDING_STEPS = 6;
++
++  task automatic coding_pending();
++    int          release_edges [0:PENDING_STEPS-1];
++    int          chosen [0:PENDING_STEPS-1];
++    logic [11:0] base_registers [0:5];
++    logic [11:0] first_read;
++    logic [11:0] second_read;
++    string       first_name;
++    string       second_name;
++    logic [31:0] data;
++    logic        error;
++    int          frame;
++    realtime     reset_time;
++    longint      reset_cycle;
++    realtime     applied_time;
++    longint      applied_cycle;
++    realtime     release_time;
++    longint      release_cycle;
++    longint      first_cycle;
++    real         lead;
++    real         applied_lead;
++    string       which;
++    base_registers = '{REG_DATA_BASE_LO, REG_DATA_BASE_HI, REG_META_BASE_LO, REG_META_BASE_HI,
++                       REG_PALETTE_BASE_LO, REG_PALETTE_BASE_HI};
++    stream.gap_percent = 0;
++    restart("coding_pending");
++    fabric.load_kept(case_dir);
++    if (stream.frames != 1 + 3 * PENDING_STEPS) fail($sformatf("coding_pending needs %0d frames", 1 + 3 * PENDING_STEPS));
++
++    // apb_rst_n falls 4.6 core cycles after the first core_clk edge that follows the anchor, and
++    // the first beat is taken 1 + release_edges core cycles after that edge. At 1 ns the reset
++    // applies at the apb_clk edge 5.15 core cycles after the fall, so the offsets from the fall
++    // are -0.6 and +0.4, then +5.4, +6.4 and +7.4 at the first three core_clk edges after that
++    // apb_clk edge, and +10.4.
++    set_apb_phase(0.25);
++    release_edges = '{3, 4, 9, 10, 11, 14};
++    frame = 1;
++    for (int step = 0; step < PENDING_STEPS; step++) begin
++      wait_accepted(stream.frame_first[frame]);
++      wait_idle();
++      write_bases(frame);
++      commit();
++      check_commit_pending();
++      fabric.expect_kept(first_burst(frame), last_burst(frame + 1));
++
++      // Reset with the commit pending, and the first access after it held through the reset
++      first_read = step % 2 == 0 ? REG_CTRL : REG_CODING;
++      second_read = step % 2 == 0 ? REG_CODING : REG_CTRL;
++      first_name = step % 2 == 0 ? "CTRL" : "CODING";
++      second_name = step % 2 == 0 ? "CODING" : "CTRL";
++      fork
++        apb.access_through_reset(1'b0, first_read, 32'd0, data, error);
++        begin
++          @(posedge apb_clk);
++          fork
++            begin
++              #(4.85 * period_ns);
++              apb_rst_n = 1'b0;
++              reset_time = $realtime;
++              reset_cycle = stream.cycle;
++              @(posedge apb_clk);
++              applied_time = $realtime;
++              applied_cycle = stream.cycle;
++              repeat (3) @(posedge apb_clk);
++              #4.3;
++              apb_rst_n = 1'b1;
++            end
++            begin
++              repeat (release_edges[step]) @(posedge core_clk);
++              @(negedge core_clk);
++              release_frame(frame);
++              release_time = $realtime;
++              release_cycle = stream.cycle;
++            end
++          join
++        end
++      join
++      if (error !== 1'b0 || data !== 32'd0)
++        fail($sformatf("first access after an APB reset with a commit pending: %s expected 0 pslverr 0, read %h pslverr %b",
++                       first_name, data, error));
++      enable = 1'b0;
++      apb.expect_read(second_read, 32'h0, 32'hffff_ffff, {second_name, " after an APB reset with a commit pending"});
++      apb.expect_read(base_registers[step], 32'h0, 32'hffff_ffff, "base register after an APB reset with a commit pending");
++      set_enable(1'b1);
++
++      // The set that the frame took, against the time of its first beat from the reset. Neither
++      // the fall nor the apb_clk edge is at a core_clk edge, so the cycle counts taken there
++      // tell which core_clk edges come after them.
++      while (fabric.chosen_other < 0) @(posedge core_clk);
++      chosen[step] = fabric.chosen_other;
++      first_cycle = stream.accept_cycle[stream.frame_first[frame]];
++      lead = (release_time - reset_time) / period_ns + real'(first_cycle - release_cycle) - 0.5;
++      applied_lead = lead - (applied_time - reset_time) / period_ns;
++      which = chosen[step] != 0 ? "kept" : "committed";
++      $display("%0t: frame %0d, first beat %0.2f core cycles after apb_rst_n fell and %0.2f after the apb_clk edge that applies it (core_clk edge %0d), written at the %s set and CODING %0d",
++               $realtime, frame, lead, applied_lead, first_cycle - applied_cycle, which,
++               chosen[step] != 0 ? frame_coding[frame - 1] : frame_coding[frame]);
++      if (first_cycle <= reset_cycle && chosen[step] != 0)
++        fail($sformatf("frame %0d started %0.2f core cycles before the APB reset: expected the committed set, seen the kept one",
++                       frame, -lead));
++      if (first_cycle >= applied_cycle + 3 && chosen[step] == 0)
++        fail($sformatf("frame %0d started at core_clk edge %0d after the apb_clk edge that applies the APB reset: expected the kept set, seen the committed one",
++                       frame, first_cycle - applied_cycle));
++      if (step > 0 && chosen[step - 1] != 0 && chosen[step] == 0)
++        fail($sformatf("frame %0d took the committed set after an earlier start had kept the set before", frame));
++
++      // The frame after it, with no commit
++      release_frame(frame + 1);
++      while (fabric.aw_count <= first_burst(frame + 1)) @(posedge core_clk);
++      apb.expect_read(REG_CTRL, 32'h1, 32'hffff_ffff, "CTRL while the frame after the APB reset runs");
++
++      // A commit after the reset
++      wait_accepted(stream.frame_first[frame + 2]);
++      write_bases(frame + 2);
++      commit();
++      check_commit_pending();
++      release_frame(frame + 2);
++      wait_commit_taken();
++      frame += 3;
++    end
++    if (chosen[0] != 0 || chosen[PENDING_STEPS - 1] != 1)
++      fail("the earliest frame start must take the committed set and CODING and the latest keep the ones before");
++    wait_complete();
++    wait_idle();
++    check_counts(stream.blocks, stream.frames);
++    apb.expect_read(REG_CODING, {30'd0, frame_coding[stream.frames - 1]}, 32'hffff_ffff, "CODING after the case");
 +  endtask
 +
 +  // Two frames in flight under different values. The write channel stops for 150 cycles at every
@@ -442,7 +578,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
    initial begin
      $timeformat(-9, 2, " ns", 0);
      void'($value$plusargs("period_ns=%f", period_ns));
-@@ -1787,15 +2123,37 @@
+@@ -1787,15 +2259,38 @@
      join_none
  
      case (test_name)
@@ -474,6 +610,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
 +      "apb_reset": begin
 +        test_apb_reset();
 +        coding_apb_reset();
++        coding_pending();
 +      end
 +      "apb": begin
 +        test_apb();

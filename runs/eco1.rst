@@ -147,3 +147,23 @@ Failed attempts
 * The cones of the generation flops' resets had copied the core reset synchronizer's test
   multiplexer, since a cone ran back to registers and ports only. It now also stops at cells that
   the RTL instantiates by name (525 cells became 519).
+
+After release 1.3
+-----------------
+
+Design review E6, a commit still pending when an APB reset asserts, had no directed bench case in
+release 1.3. A case was added to the ``apb_reset`` run (``coding_pending``): six steps each commit
+new bases and CODING, assert an APB reset alone while the commit is pending, and let the next frame
+start at an offset from the fall of ``apb_rst_n``. Written from the specification's statement that
+the core still sees the offer for two core cycles, it failed on the design::
+
+  frame 13 started 2.40 core cycles after the APB reset: expected the kept set, seen the committed one
+
+The design took the commit at +2.4 and +5.4 cycles and kept the old set from +6.4 on, every frame at
+one whole set. The first ``apb_clk`` edge after the fall came at +5.15 cycles. The APB side clears
+its commit request at that edge, as release 1.2's commit logic does for the bases, and the core
+sees the request fall two edges later, so the statement had counted the window from the wrong
+point. The specification now counts it from the reset's first ``apb_clk`` edge, and the case checks
+that a frame starting at the third ``core_clk`` edge after it, or later, keeps its set. The design
+is unchanged; the bench, coverage and mutant checks of the patched copy pass with the case (runs
+eco1-tb3-bench, eco1-tb3-coverage and eco1-tb3-mutants).

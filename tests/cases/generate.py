@@ -564,6 +564,44 @@ def kept_bases(case):
     return [case.bases[frame - 1] if frame % 2 else bases for frame, bases in enumerate(case.bases)]
 
 
+# An APB reset meets a pending commit of CODING and the bases. Each step has three frames: one
+# that races the reset, one after it with no commit, and one committed once the reset is over.
+# kept.hex has the first two at the set and CODING of the frame before them, which the reset
+# leaves in use when it drops the commit. CODING alternates between 0 and 1 from step to step, so
+# the value kept is 1 in half of the steps and 0 in the other half.
+PENDING_STEPS = 6
+
+
+def pending_frame(rng):
+    return [step(LIGHT, DARK), gradient(rng, 3), halves(LIGHT, DARK)]
+
+
+def coding_pending():
+    rng = random.Random(814)
+    case = Case("coding_pending", "CODING and the bases committed, then met by an APB reset.")
+    sets = []
+    while len(sets) < 2 * PENDING_STEPS + 1:
+        bases = fbc.Bases(palette_base=rng.getrandbits(32) << 8, meta_base=rng.getrandbits(37) << 3,
+                          data_base=rng.getrandbits(32) << 8, coding=(len(sets) + 1) // 2 % 2)
+        if all(differs(bases, other) for other in sets):
+            sets.append(bases)
+    frames = [sets[0]]
+    for number in range(PENDING_STEPS):
+        frames += [sets[2 * number + 1], sets[2 * number + 1], sets[2 * number + 2]]
+    for bases in frames:
+        case.add_frame(list(zip(rng.sample(range(1 << 24), 3), pending_frame(rng))), bases)
+    return case
+
+
+def dropped_bases(case):
+    """The sets of the pending case when every commit is dropped, so that the frame that races
+    the reset and the frame after it keep the set before."""
+    sets = list(case.bases)
+    for first in range(1, len(sets), 3):
+        sets[first] = sets[first + 1] = case.bases[first - 1]
+    return sets
+
+
 # Throughput under a restriction. The bench times blocks CODING_TIMED_SKIP to CODING_TIMED_SKIP +
 # CODING_TIMED_BLOCKS of frames 1 and 2 at their metadata beats.
 CODING_TIMED_SKIP = 16
@@ -846,6 +884,27 @@ def check_restriction(case, result, by_frame):
             require({b.coding for b in by_frame[frame]} != {b.coding for b in kept.blocks
                                                              if b.frame == frame}, case,
                     f"frame {frame} must be coded otherwise under the CODING before")
+    elif case.name == "coding_pending":
+        require(len(case.frames) == 1 + 3 * PENDING_STEPS, case,
+                f"{1 + 3 * PENDING_STEPS} frames needed")
+        kept = fbc.run(case.stimulus, dropped_bases(case), ENTRIES)
+        require([len(w.beats) for w in kept.writes] == [len(w.beats) for w in result.writes], case,
+                "kept.hex must match writes.hex burst for burst")
+        for first in range(1, len(case.frames), 3):
+            before, raced, after, committed = case.bases[first - 1:first + 3]
+            require(after == raced, case, f"frame {first + 1} must keep the set of frame {first}")
+            require(raced.coding != before.coding and committed.coding == raced.coding, case,
+                    f"frames {first} to {first + 2} must change CODING once, at frame {first}")
+            require(all(differs(committed, other) for other in case.bases[:first + 1]), case,
+                    f"frame {first + 2} must differ from every set before it")
+            for frame in (first, first + 1):
+                taken = [w for w in result.writes if w.frame == frame]
+                kept_writes = [w for w in kept.writes if w.frame == frame]
+                require(all(a.address != b.address for a, b in zip(taken, kept_writes)), case,
+                        f"frame {frame} must write elsewhere under the set before")
+                require(outcome(by_frame[frame]) != outcome(b for b in kept.blocks
+                                                            if b.frame == frame), case,
+                        f"frame {frame} must be coded otherwise under the CODING before")
     elif case.name == "coding_throughput":
         require(codings[1:] == [fbc.PALETTE_OFF, fbc.PALETTE_OFF | fbc.DELTA_OFF], case,
                 f"CODING per frame {codings}")
@@ -870,6 +929,9 @@ def case_files(case, result):
     }
     if case.name == "coding_race":
         kept = fbc.run(case.stimulus, kept_bases(case), ENTRIES)
+        files["kept.hex"] = fbc.write_lines(kept.writes)
+    if case.name == "coding_pending":
+        kept = fbc.run(case.stimulus, dropped_bases(case), ENTRIES)
         files["kept.hex"] = fbc.write_lines(kept.writes)
     return files
 
@@ -1065,6 +1127,18 @@ def readme(cases):
         f"the first frame's start, at {RACE_OFFSETS} commit times and {RACE_PHASES} phases of "
         "``apb_clk``, and that frame must then follow one of the two files whole.",
     ]
+    descriptions["coding_pending"] = [
+        f"A first frame and then {PENDING_STEPS} steps of three frames of three blocks: an edge "
+        "and two halves between two colours one step apart, and a gradient. The first frame of a "
+        "step has a new set, the second keeps it, and the third has a set of its own that differs "
+        "in every base register from all sets before it. CODING alternates between 0 and 1 from "
+        "step to step, so it changes at the first frame of each step and the third keeps it. "
+        "``writes.hex`` has every frame at its own set, and ``kept.hex`` has the first two frames "
+        "of each step at the set and CODING of the frame before them. The bench commits the "
+        "first set of a step and resets the APB side alone around that frame's start, and the "
+        "two frames must then follow one of the two files whole. The third set is committed "
+        "after the reset.",
+    ]
     descriptions["coding_throughput"] = [
         f"Frame 0 holds {SPREAD_COLOURS} solid blocks of colours whose channels each span 64 "
         f"values, and they become the palette. Frames 1 and 2 hold the same {CODING_TIMED_FRAME} "
@@ -1151,7 +1225,7 @@ def build():
                  random_case("random2", 2, 5, wrap_frame=2),
                  palette_case(), basecommit(), commits(), small(), counts(), coding_values(),
                  coding_reset(), coding_commits(), coding_flight(), coding_race(),
-                 coding_throughput()):
+                 coding_pending(), coding_throughput()):
         result = fbc.run(case.stimulus, case.bases, ENTRIES)
         errors = fbc.round_trip_errors(case.stimulus, case.bases, result.writes, ENTRIES)
         if errors:
