@@ -117,5 +117,9 @@ Limits of these cases:
 * The APB reset with a commit pending runs at one phase of ``apb_clk``. A frame start before the
   third ``core_clk`` edge after the reset's first ``apb_clk`` edge may take either set, so the
   edge at which the core stops seeing the offer is bounded there but not pinned.
+* The APB reset also clears CTRL.enable, and the core takes no beat from the fourth
+  ``core_clk`` edge after the reset's first ``apb_clk`` edge. The latest of the six frames is
+  released during the reset, so its first beat is taken only once enable is set again, about 150
+  core cycles later. No frame starts between those two points.
 * The bench at 48 entries (``make check-entries``) is the release's; the patched bench was not
   run at 48 entries, though its vectors generate and pass their own checks at 32 and 48.

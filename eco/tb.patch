@@ -130,7 +130,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
      for (int r = 0; r < 6; r++)
        apb.expect_read(base_registers[r], 32'ha5a5_a5a5 & base_masks[r], 32'hffff_ffff, "base after unmapped writes");
  
-@@ -1758,6 +1789,447 @@
+@@ -1758,6 +1789,448 @@
      $display("%0t: %0d read returns checked", $realtime, display.returns_out);
    endtask
  
@@ -326,7 +326,8 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
 +    // the first beat is taken 1 + release_edges core cycles after that edge. At 1 ns the reset
 +    // applies at the apb_clk edge 5.15 core cycles after the fall, so the offsets from the fall
 +    // are -0.6 and +0.4, then +5.4, +6.4 and +7.4 at the first three core_clk edges after that
-+    // apb_clk edge, and +10.4.
++    // apb_clk edge. The last frame is released at +10.4, but the reset also clears CTRL.enable,
++    // so its first beat waits until enable is set again after the reads.
 +    set_apb_phase(0.25);
 +    release_edges = '{3, 4, 9, 10, 11, 14};
 +    frame = 1;
@@ -578,7 +579,7 @@ diff -ruN a/tb/fbc_tb.sv b/tb/fbc_tb.sv
    initial begin
      $timeformat(-9, 2, " ns", 0);
      void'($value$plusargs("period_ns=%f", period_ns));
-@@ -1787,15 +2259,38 @@
+@@ -1787,15 +2260,38 @@
      join_none
  
      case (test_name)
