@@ -15,8 +15,6 @@ include tools/sim.mk
 include scripts/check_grade.mk
 include scripts/checks.mk
 include scripts/power.mk
-include eco/eco1.mk
-include tools/eco.mk
 
 # Reference model and bench vectors
 .PHONY: model-test vectors
@@ -41,14 +39,12 @@ signoff-early: $(PLACED_DEF)
 # adds the release bars, under which nothing may be open.
 SIGNOFF_ARGS ?=
 
-# Release 1.2's database and ECO 1 on it are judged each under its own configuration, and the
-# own checks run on both, the hand-off check on the ECO's views.
-signoff: eco eco1 views handoff picture
+# The routed block is judged under the release configuration, the own checks run on it whatever
+# the verdict, and the hand-off check on its views.
+signoff: eco views handoff picture
 	signoff run signoff/fbc.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS); verdict=$$?; \
-	  signoff run signoff/fbc_eco1.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS); eco_verdict=$$?; \
-	  $(MAKE) --no-print-directory -k checks; checks=$$?; \
-	  $(MAKE) --no-print-directory -k checks-eco1 check-handoff; eco_checks=$$?; \
-	  exit $$(( verdict || eco_verdict || checks || eco_checks ))
+	  $(MAKE) --no-print-directory -k checks check-handoff; checks=$$?; \
+	  exit $$(( verdict || checks ))
 
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release

@@ -213,9 +213,9 @@ abstract is unchanged but for its blockages. What changes in the views:
   generated from release 1.3's netlist.
 
 
-``make handoff`` collects everything that chip integration receives in ``build/handoff``. From
-release 1.3 it starts from the database of ECO 1, the coding restriction, made on release 1.2's
-routed block after its ECO round. It takes the views that ``make views`` writes, and adds the
+``make handoff`` collects everything that chip integration receives in ``build/handoff``. It
+starts from the routed block after its ECO round. Release 1.3, built from commit dd38081, handed
+over the database of ECO 1, the coding restriction, made on release 1.2's routed block. It takes the views that ``make views`` writes, and adds the
 standalone constraints and the timing reports. SS is 0.63 V and 100 C, TT 0.70 V
 and 25 C, FF 0.77 V and 0 C.
 
@@ -229,18 +229,18 @@ and 25 C, FF 0.77 V and 0 C.
      - Corner
      - Mode
    * - ``fbc.odb``
-     - Routed database of ECO 1, in the layout tool's own format
-     - ``make eco1``
+     - Routed database after the ECO round, in the layout tool's own format
+     - ``make eco``
      - all
      - all
    * - ``fbc.def``
      - The same layout as DEF, for tools that cannot read that database
-     - ``make eco1``
+     - ``make eco``
      - all
      - all
    * - ``fbc.gds``
      - Merged layout
-     - ``make eco1``
+     - ``make eco``
      - all
      - all
    * - ``fbc.lef``

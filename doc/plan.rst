@@ -1169,13 +1169,12 @@ layout and the four-block index buffer are unchanged. Synthesis at 24 entries gi
 6,522 of them registers, and 5,977 um2, of which the six macros take 1,275 um2 by their Liberty
 view. For the routed count at 24 entries, see runs/routed_24.
 
-Coding restriction (ECO 1)
-==========================
+Coding restriction
+==================
 
-From release 1.3, software can bar codings frame by frame, because some readers of a surface decode
-only some of them. The change is made as a functional ECO on release 1.2's routed database, and
-release 1.2's RTL, constraints and flow scripts stay as they are, so make still rebuilds that
-database from them.
+Software can bar codings frame by frame, because some readers of a surface decode only some of
+them. Release 1.3 made this restriction as a functional ECO on release 1.2's routed database
+(runs/eco1); from release 2.0 it is part of the RTL and the bench like every other function.
 
 Function
 --------
@@ -1193,7 +1192,7 @@ frame took.
    * - CODING
      - Candidates of the mode choice
    * - 0
-     - Palette, delta and raw, as in release 1.2
+     - Palette, delta and raw
    * - 1 (``palette_off``)
      - Delta if it takes fewer than 16 beats, otherwise raw
    * - 2 (``delta_off``)
@@ -1248,72 +1247,3 @@ on the free-running ``core_clk``: synthesis infers no clock gate, and the only g
 are the ones instantiated in the RTL. A frame start of generation ``g`` can only follow the last
 block of the earlier frame of generation ``g`` out of the choice, since the input waits until no
 block of that generation is in flight, so a pair never changes under a block that uses it.
-
-New or changed compare points: the two shadow, two committed and four generation flops, the
-CODING read-back on ``apb_prdata[1:0]``, and the descriptor queue entries' coding, beat count and
-coding information bits (``queue[0..3]``, 39 bits each), whose next state now depends on the
-barring bits. Nothing new reaches a macro pin or another port. We expect about 8 flops and 40
-logic cells of new function, and the copied cones to be larger, because a copied cone holds the
-whole choice logic of the queue entries, which the old copy leaves dead.
-
-ECO flow
---------
-
-``eco/`` holds the RTL patch and the testbench patch. make copies ``rtl/`` and ``tb/`` to
-``build/eco1/``, applies the patches there, and synthesizes the copy with the release's synthesis
-script and settings. The ECO script then works on a copy of release 1.2's routed database:
-
-1. An equivalence run between the release's synthesized netlist and the patched synthesis,
-   register by register, lists the compare points (registers, macro input pins and output ports)
-   that differ or are new.
-2. Every gate in the patched synthesis's fan-in cone of those points, back to registers, macro
-   outputs, input ports and the cells that the RTL instantiates by name (such as the reset
-   synchronizers' test multiplexers, which both netlists share), is counted before the first run
-   and copied into the database with a new name. The cone's inputs join the nets of the database's registers, macro pins and ports of
-   the same names. A changed register keeps its cell and place, and only its D pin moves to the new
-   cone. Each new flop becomes a scan flop.
-3. Gates of the old copy that drive nothing after the move are removed, one level at a time, and
-   listed.
-4. Fill is removed. New cells are put at the mean location of the pins that they connect to and
-   legalized into free sites, with every cell of the start locked, so no start cell moves.
-5. Each new flop is clocked from a leaf net of its domain's tree below the clock gate that the
-   patched synthesis gives it, found by name in the database and nearest to the flop. None of the
-   new flops has a gate in the patched synthesis, so they hang on ungated leaves of ``core_clk``
-   and ``apb_clk``. Where no such leaf lies within 20 um, one leaf buffer is added with its input
-   on the nearest such leaf net, never on a trunk net, placed with the other new cells in step 4,
-   and listed.
-6. The new flops are stitched into a chain of their own domain near its scan-out, ahead of the
-   chain's last register, because a chain may not end on a register that takes data from the other
-   clock and the generation flops take the committed value. The APB flops go into chain 15 and the
-   core flops into the core chain whose last register lies nearest to them, which keeps the core
-   chains within the balance of the scan rules. The scan check's chain file is written again from
-   the database.
-7. Nets whose pins changed are rerouted with the trunk held in place and the M8 and M9 grid
-   untouched, and the router must end with no violation.
-8. Setup, hold and slew are repaired on extracted wires across the whole block, so every path
-   through a touched net, launch clock pin or capture clock pin is included (the new scan nets and
-   the loaded leaf nets too), with the release's margins. Start cells are held against the repair:
-   none is resized, moved or removed, so the repair sizes new cells and adds buffers, which are
-   legalized with the start locked and routed like the new cells. Extraction and timing are then
-   read once more before fill, the final report and the GDS, which follow as for the release.
-
-The database's own netlist is then proved equal to the patched RTL, with clock gates as enables,
-by sign-off's equivalence and RTL checks.
-
-Sign-off of the ECO
--------------------
-
-``signoff/fbc_eco1.toml`` includes the specification's limits unchanged and the crossings file, takes
-the patched synthesis as its synthesized netlist and the patched copy as its design, and holds
-``[frozen]`` on release 1.2's routed database: ports, pins, pin order, outline, placement, clock
-tree, and the M8 and M9 layers. Its exceptions are the new flops on the clock tree, any added leaf
-buffer, the removed dead gates and the removed fill, each with its reason. Its own goals are no
-start cell moved, start cells removed only as listed, cells added at most twice the patched cones'
-synthesized count, and every limit and own check of the block met on the ECO's database: setup at
-SS in ``func`` of +50 ps or more, hold at FF of 0 or more in both modes, data slew at SS of 76 ps at
-most, clock network slew of 50 ps at most, skew of 40 ps at most, no trunk wire below M6, drop, Vt
-mix and hold buffers within their limits, setup and hold slack of 0 or more in every mode at SS
-and FF, scan shift through every chain, the four-state reset
-simulation, and the hand-off check on the ECO's views. ``make signoff`` and ``make release`` build
-release 1.2's database, then the ECO on it, and judge both, and release 1.3 hands over the ECO's
-database and views.

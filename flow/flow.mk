@@ -86,10 +86,9 @@ netlist-placed: $(FLOW_RESULTS)/3_place.v
 # Hand-off views: GDS, abstract, Liberty and SPEF for each corner, netlist,
 # constraints as the modes read them, and the pin order
 VIEWS_DIR := build/views
-# Release 1.2's database is the routed block after its ECO round. The hand-off is release 1.3's,
-# ECO 1 on that database (eco/eco1.mk).
+# The released database is the routed block after its ECO round.
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/fbc/eco
-HANDOFF_RESULTS := $(FLOW_WORK)/results/asap7/fbc/eco1
+HANDOFF_RESULTS := $(ECO_RESULTS)
 VIEWS_KIT := $(FLOW_HOME)/platforms/asap7
 VIEWS_MACROS := fakeregfile_64x64 fakeregfile_32x46 fakeregfile_128x64
 views_liberty = $(foreach vt,LVT SLVT RVT,$(addprefix $(VIEWS_KIT)/lib/NLDM/asap7sc7p5t_, \
@@ -110,7 +109,7 @@ $(VIEWS_DIR)/model_sdc/fbc_func.sdc: $(wildcard constraints/*.sdc constraints/*.
 	! grep -n set_driving_cell $(@D)/*
 
 FLOW_VIEWS_FILES = flow/views.tcl flow/views_extract.tcl flow/query.tcl
-$(eval $(call flow_stamp,views,eco1,VIEWS,Views))
+$(eval $(call flow_stamp,views,eco,VIEWS,Views))
 
 # Parasitics from the routed DEF in the open extractor, with the kit's rules and cut resistances.
 # The layout tool's own extractor gave 10% more capacitance on the same DEF and rules (61.44

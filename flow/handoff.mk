@@ -4,7 +4,7 @@ HANDOFF_DIR := build/handoff
 HANDOFF_WORK := $(FLOW_WORK)/handoff
 HANDOFF_MODES := func shift
 HANDOFF_REPORT_CORNERS := ss ff
-HANDOFF_SIGNOFF ?= build/signoff/fbc_eco1
+HANDOFF_SIGNOFF ?= build/signoff/fbc
 
 # Mode and corner of a stem such as func_ss
 handoff_mode = $(firstword $(subst _, ,$*))

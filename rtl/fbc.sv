@@ -188,6 +188,7 @@ module fbc (
   logic [39:8]           committed_data_base;
   logic [39:3]           committed_meta_base;
   logic [39:8]           committed_palette_base;
+  logic [1:0]            committed_coding;
   logic                  axi_error;
   logic                  writer_idle;
   logic                  core_idle;
@@ -314,6 +315,10 @@ module fbc (
     .enc_hit          (enc_hit),
     .enc_class        (enc_class),
     .delta_widths     (delta_widths),
+    .frame_start      (frame_start),
+    .generation       (generation),
+    .commit_offer     (commit_offer),
+    .committed_coding (committed_coding),
     .descriptor_valid (descriptor_valid),
     .descriptor_meta  (descriptor_meta),
     .descriptor_take  (descriptor_take)
@@ -420,7 +425,8 @@ module fbc (
     .commit_offer           (commit_offer),
     .committed_data_base    (committed_data_base),
     .committed_meta_base    (committed_meta_base),
-    .committed_palette_base (committed_palette_base)
+    .committed_palette_base (committed_palette_base),
+    .committed_coding       (committed_coding)
   );
 
   // Read-return pass-through

@@ -33,7 +33,8 @@ module fbc_apb_regs #(
   output logic        commit_offer,
   output logic [39:8] committed_data_base,
   output logic [39:3] committed_meta_base,
-  output logic [39:8] committed_palette_base
+  output logic [39:8] committed_palette_base,
+  output logic [1:0]  committed_coding
 );
 
   // Register map
@@ -50,6 +51,7 @@ module fbc_apb_regs #(
   localparam logic [11:0] ADDR_BLOCK_COUNT = 12'h028;
   localparam logic [11:0] ADDR_FRAME_COUNT = 12'h02C;
   localparam logic [11:0] ADDR_PARAMS = 12'h030;
+  localparam logic [11:0] ADDR_CODING = 12'h034;
 
   // Core-side register selects
   localparam logic [2:0] SELECT_STATUS = 3'd0;
@@ -122,6 +124,7 @@ module fbc_apb_regs #(
   logic [39:8] shadow_data_base;
   logic [39:3] shadow_meta_base;
   logic [39:8] shadow_palette_base;
+  logic [1:0]  shadow_coding;
   logic        commit_pending;
   logic        commit_made;
   logic        commit_request;
@@ -138,6 +141,7 @@ module fbc_apb_regs #(
       shadow_data_base <= '0;
       shadow_meta_base <= '0;
       shadow_palette_base <= '0;
+      shadow_coding <= '0;
     end else if (register_write) begin
       case (apb_paddr)
         ADDR_CTRL: enable <= apb_pwdata[0];
@@ -147,6 +151,7 @@ module fbc_apb_regs #(
         ADDR_META_BASE_HI: shadow_meta_base[39:32] <= apb_pwdata[7:0];
         ADDR_PALETTE_BASE_LO: shadow_palette_base[31:8] <= apb_pwdata[31:8];
         ADDR_PALETTE_BASE_HI: shadow_palette_base[39:32] <= apb_pwdata[7:0];
+        ADDR_CODING: shadow_coding <= apb_pwdata[1:0];
         default: ;
       endcase
     end
@@ -165,6 +170,7 @@ module fbc_apb_regs #(
       committed_data_base <= shadow_data_base;
       committed_meta_base <= shadow_meta_base;
       committed_palette_base <= shadow_palette_base;
+      committed_coding <= shadow_coding;
     end
   end
 
@@ -276,6 +282,7 @@ module fbc_apb_regs #(
       ADDR_BLOCK_COUNT: read_data = access_read_data;
       ADDR_FRAME_COUNT: read_data = access_read_data;
       ADDR_PARAMS: read_data = {24'd0, 8'(PALETTE_ENTRIES)};
+      ADDR_CODING: read_data = {30'd0, shadow_coding};
       default: read_data = '0;
     endcase
   end

@@ -1,7 +1,8 @@
 // Coding choice and metadata word.
 // The palette index bits and the hit flags are summed over the block as its classes arrive in C3,
-// and with the last class the smallest coding is chosen against the delta widths, which are ready
-// in the same cycle. The metadata word with the block index goes into a four-entry queue that the
+// and with the last class the smallest allowed coding is chosen against the delta widths, which are
+// ready in the same cycle. Each generation keeps the coding restriction that its frame took with the
+// committed set, so a frame's tail is coded under its own value while the next frame runs. The metadata word with the block index goes into a four-entry queue that the
 // packer takes in block order.
 
 module fbc_mode_select
@@ -21,6 +22,11 @@ module fbc_mode_select
   input  logic [1:0]  enc_class,
 
   input  logic [15:0] delta_widths,
+
+  input  logic        frame_start,
+  input  logic        generation,
+  input  logic        commit_offer,
+  input  logic [1:0]  committed_coding,
 
   output logic        descriptor_valid,
   output logic [63:0] descriptor_meta,
@@ -43,6 +49,10 @@ module fbc_mode_select
   logic [5:0]  delta_width_sum;
   logic [11:0] delta_bits_rounded;
   logic [4:0]  delta_beats;
+  logic [1:0]  frame_coding [2];
+  logic [1:0]  block_coding;
+  logic        palette_allowed;
+  logic        delta_allowed;
   logic [1:0]  coding;
   logic [4:0]  beats;
   logic [31:0] coding_info;
@@ -60,6 +70,25 @@ module fbc_mode_select
       block_generation <= c0_generation;
     end
   end
+
+  // Coding restriction of each generation, taken at its frame start as the writer takes the bases
+  for (genvar g = 0; g < 2; g++) begin : g_frame_coding
+    logic [1:0] set_coding;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        set_coding <= 2'b00;
+      end else if (frame_start && generation == 1'(g)) begin
+        set_coding <= commit_offer ? committed_coding : frame_coding[1 - g];
+      end
+    end
+
+    assign frame_coding[g] = set_coding;
+  end
+
+  assign block_coding = frame_coding[block_generation];
+  assign palette_allowed = ~block_coding[0];
+  assign delta_allowed = ~block_coding[1];
 
   // Palette sums in C3
   always_comb begin
@@ -100,13 +129,13 @@ module fbc_mode_select
   assign delta_bits_rounded = ({delta_width_sum, 6'd0} - 12'(delta_width_sum)) + 12'd159;
   assign delta_beats = delta_bits_rounded[11:7];
 
-  // Choice, palette first on a tie
+  // Choice among the allowed codings, palette first on a tie
   always_comb begin
-    if (final_hit && palette_beats <= delta_beats) begin
+    if (palette_allowed && final_hit && (palette_beats <= delta_beats || !delta_allowed)) begin
       coding = CODING_PALETTE;
       beats = palette_beats;
       coding_info = final_classes;
-    end else if (delta_beats < 5'd16) begin
+    end else if (delta_allowed && delta_beats < 5'd16) begin
       coding = CODING_DELTA;
       beats = delta_beats;
       coding_info = {16'd0, delta_widths};

@@ -28,7 +28,6 @@ step model make --no-print-directory model-test
 step vectors make --no-print-directory vectors
 step grade make --no-print-directory check-grade
 step bench make --no-print-directory signoff-bench
-step eco1-bench make --no-print-directory signoff-eco1-bench
 step entries make --no-print-directory check-entries
 step placement make --no-print-directory place
 step floorplan make --no-print-directory check-floorplan

@@ -53,3 +53,12 @@ reason = "AXI fields that this master holds constant: one ID, 16-byte beats, INC
 what = "unread_input"
 names = ["m_axi_bid"]
 reason = "every write uses ID 0, so a B response's ID tells nothing; responses are counted against writes issued"
+
+# Throughput under CODING, as the bench measures it with palette coding off and with both bits set
+[[goal]]
+figure = "bench_coding_palette_off_block_cycles"
+max = 16.0
+
+[[goal]]
+figure = "bench_coding_raw_block_cycles"
+max = 17.0

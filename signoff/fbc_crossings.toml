@@ -66,3 +66,11 @@ from = ["u_apb_regs.core_read_data"]
 to = ["u_apb_regs.access_read_data"]
 gated_by = ["u_apb_regs.u_access_ack_sync.sync_out"]
 reason = "The core loads the read data in the serve cycle, with the acknowledge, and holds it until the request falls. The APB side takes it only once the synchronized acknowledge is high"
+
+# CODING's committed copy
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.committed_coding"]
+to = ["u_mode_select.g_frame_coding[*].set_coding"]
+gated_by = ["u_apb_regs.u_commit_request_sync.sync_out"]
+reason = "CODING's committed copy is written with the committed bases, only while no commit is pending or while the core is held in reset, and the commit request rises at or after that write and stays up until the core acknowledges. The core takes it into a generation's pair only through commit_offer, which follows the synchronized commit request"

@@ -61,6 +61,14 @@ module fbc_tb_axi_slave
   logic [119:0] choice_other;
   int           chosen_other = -1;
 
+  // The same writes with some frames at the set of the frame before, CODING included, from
+  // kept.hex. Each burst has the length of its counterpart in writes.hex.
+  bit           kept_loaded = 0;
+  bit           choice_kept = 0;
+  logic [39:0]  kept_address [0:MAX_WRITE_LINES-1];
+  logic [127:0] kept_data [0:MAX_WRITE_LINES-1];
+  logic [15:0]  kept_strobe [0:MAX_WRITE_LINES-1];
+
   // Stall and error settings
   int          aw_stall_percent = 0;
   int          w_stall_percent = 0;
@@ -131,11 +139,51 @@ module fbc_tb_axi_slave
     end
     if (!ended || remaining != 0) fail($sformatf("%s/writes.hex has no end line", case_dir));
     loaded = 1;
+    kept_loaded = 0;
     aw_count = 0;
     w_count = 0;
     wlast_count = 0;
     b_issued = 0;
     b_done = 0;
+  endtask
+
+  task automatic load_kept(input string case_dir);
+    int burst;
+    int beat;
+    int remaining;
+    bit ended;
+    logic [3:0] kind;
+    for (int i = 0; i < MAX_WRITE_LINES; i++) lines[i] = '0;
+    $readmemh({case_dir, "/kept.hex"}, lines);
+    burst = 0;
+    beat = 0;
+    remaining = 0;
+    ended = 0;
+    for (int i = 0; i < MAX_WRITE_LINES && !ended; i++) begin
+      kind = lines[i][195:192];
+      case (kind)
+        4'd1: begin
+          if (remaining != 0 || burst >= headers || lines[i][191:184] != expect_length[burst])
+            fail($sformatf("kept.hex line %0d: burst %0d differs in length from writes.hex", i + 1, burst));
+          kept_address[burst] = lines[i][183:144];
+          remaining = int'(lines[i][191:184]) + 1;
+          burst++;
+        end
+        4'd2: begin
+          if (remaining == 0) fail($sformatf("kept.hex line %0d: beat outside a burst", i + 1));
+          kept_strobe[beat] = lines[i][143:128];
+          kept_data[beat] = lines[i][127:0];
+          remaining--;
+          beat++;
+        end
+        4'd3: ended = 1;
+        default: fail($sformatf("%s/kept.hex missing or bad at line %0d", case_dir, i + 1));
+      endcase
+    end
+    if (!ended || remaining != 0 || burst != headers || beat != write_beats)
+      fail($sformatf("%s/kept.hex has %0d bursts and %0d beats, writes.hex %0d and %0d", case_dir, burst, beat,
+                     headers, write_beats));
+    kept_loaded = 1;
   endtask
 
   function automatic bit draw(input int percent);
@@ -216,6 +264,26 @@ module fbc_tb_axi_slave
     chosen_other = -1;
   endtask
 
+  // Bursts first to last are expected as in writes.hex, or all of them as in kept.hex, decided by
+  // the palette record's address when it is offered
+  task automatic expect_kept(input int first, input int last);
+    if (!kept_loaded) fail("expected writes with the set before asked for, but kept.hex is not loaded");
+    choice_first = first;
+    choice_last = last;
+    choice_kept = 1;
+    chosen_other = -1;
+  endtask
+
+  task automatic take_kept(input int first, input int last);
+    for (int h = first; h <= last && h < headers; h++) begin
+      expect_address[h] = kept_address[h];
+      for (int beat = expect_first_beat[h]; beat <= expect_first_beat[h] + int'(expect_length[h]); beat++) begin
+        expect_data[beat] = kept_data[beat];
+        expect_strobe[beat] = kept_strobe[beat];
+      end
+    end
+  endtask
+
   task automatic hold_w(input int cycles);
     w_hold = cycles;
   endtask
@@ -243,12 +311,18 @@ module fbc_tb_axi_slave
       // Base set of a chosen frame
       if (awvalid === 1'b1 && aw_count == choice_first) begin
         chosen_other = 0;
-        if (awaddr !== expect_address[aw_count]
+        if (choice_kept) begin
+          if (awaddr !== expect_address[aw_count] && awaddr === kept_address[aw_count]) begin
+            take_kept(choice_first, choice_last);
+            chosen_other = 1;
+          end
+        end else if (awaddr !== expect_address[aw_count]
             && awaddr === expect_address[aw_count] - choice_expected[119:80] + choice_other[119:80]) begin
           rebase_bursts(choice_first, choice_last, choice_expected, choice_other);
           chosen_other = 1;
         end
         choice_first = -1;
+        choice_kept = 0;
       end
 
       // Address channel

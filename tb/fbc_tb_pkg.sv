@@ -25,6 +25,7 @@ package fbc_tb_pkg;
   localparam logic [11:0] REG_BLOCK_COUNT = 12'h028;
   localparam logic [11:0] REG_FRAME_COUNT = 12'h02C;
   localparam logic [11:0] REG_PARAMS = 12'h030;
+  localparam logic [11:0] REG_CODING = 12'h034;
 
   function automatic bit core_register(input logic [11:0] address);
     return address inside {REG_STATUS, REG_ERROR, REG_ERROR_COUNT, REG_BLOCK_COUNT, REG_FRAME_COUNT};
@@ -34,6 +35,10 @@ package fbc_tb_pkg;
   localparam int STATUS_IDLE = 0;
   localparam int STATUS_GENERATION = 2;
   localparam int STATUS_AXI_ERROR = 3;
+
+  // CODING values
+  localparam logic [1:0] CODING_PALETTE_OFF = 2'd1;
+  localparam logic [1:0] CODING_DELTA_OFF = 2'd2;
 
   // Our own xorshift draws give the same stalls in every simulator and are
   // untouched when a simulator reseeds its own generator.

@@ -957,8 +957,8 @@ def readme(cases):
         "``python3 tests/cases/generate.py`` and check the committed files with "
         "``--check``.",
         "",
-        "The ``coding_*`` cases belong to ECO 1, the coding restriction. Their frames' sets "
-        "also hold CODING, in bits [121:120] of ``config.hex``, and the bench of the ECO "
+        "The ``coding_*`` cases test the coding restriction, present from release 1.3. Their "
+        "frames' sets also hold CODING, in bits [121:120] of ``config.hex``, and the bench "
         "commits it with the bases. The other cases leave it at 0.",
         "",
         ".. list-table::",

@@ -1,161 +1,0 @@
-#!/usr/bin/env python3
-"""Fan-in cones of an ECO's compare points in the patched synthesis, written as a Tcl script of
-data for the ECO script on the routed database.
-
-The compare points come from the equivalence run between the release's netlist and the patched
-synthesis, one a line: "differs NAME", where NAME is an output port or REGISTER:data. A cone runs
-back to registers, macros and input ports, which the routed database has under the same names.
-Registers that the release lacks are new, and their cells are copied too."""
-
-import re
-import sys
-from pathlib import Path
-
-sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scripts"))
-
-from netlist_reader import Netlist  # noqa: E402
-
-PREFIX = "eco1_"
-FLOP_MASTER = re.compile(r"^DFFHQNx(\d)_ASAP7_75t_(\w+)$")
-
-
-def tcl_word(text):
-    return "{" + text + "}"
-
-
-def read_points(path):
-    points = []
-    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
-        words = line.split()
-        if not words:
-            continue
-        if len(words) != 2 or words[0] != "differs":
-            raise ValueError(f"{path}:{number} can't be read: {line}")
-        points.append(words[1])
-    if not points:
-        raise ValueError(f"{path} lists no compare point")
-    return points
-
-
-def main(patched_path, release_path, points_path, output_path, lef_paths):
-    patched = Netlist(patched_path, lef_paths)
-    release = Netlist(release_path, lef_paths)
-    points = read_points(points_path)
-
-    new_registers = sorted(name for name in patched.instances
-                           if patched.is_sequential(name) and name not in release.instances)
-    sinks = []
-    for point in points:
-        if point.endswith(":data"):
-            register = point[: -len(":data")]
-            if register not in patched.instances:
-                raise ValueError(f"compare point {point} names no register of the patched netlist")
-            sinks.append(("register", register, "D", patched.net(register, "D")))
-        elif point in patched.outputs:
-            sinks.append(("port", point, "", point))
-        else:
-            raise ValueError(f"compare point {point} is neither a register's data nor an output port")
-
-    # Cells that the RTL instantiates by name (the kit's cells behind the wrappers, such as the reset
-    # synchronizers' test multiplexers) stand in both netlists with the same inputs, so a cone
-    # stops at their outputs as at a register's
-    def named_cell(instance):
-        return not instance.startswith("_") and instance in release.instances \
-            and release.master(instance) == patched.master(instance)
-
-    # Cones back to registers, macros, ports and named cells
-    cells = set()
-    boundary = {}
-    for _, _, _, net in sinks:
-        frontier = [net]
-        seen = set()
-        while frontier:
-            net = frontier.pop()
-            if net in seen or net in patched.inputs:
-                continue
-            seen.add(net)
-            if net not in patched.driver:
-                raise ValueError(f"net {net} in a cone has no driver")
-            instance, pin = patched.driver[net]
-            if patched.is_sequential(instance) or named_cell(instance):
-                continue
-            cells.add(instance)
-            frontier.extend(patched.net(instance, input_pin) for input_pin in patched.input_pins(instance))
-    for net, (instance, pin) in patched.driver.items():
-        if instance in cells:
-            continue
-        if any(load in cells for load, _ in patched.loads.get(net, [])):
-            if instance in new_registers:
-                continue
-            if patched.is_sequential(instance) or named_cell(instance):
-                boundary[net] = ("pin", instance, pin)
-    for net in patched.inputs:
-        if any(load in cells for load, _ in patched.loads.get(net, [])) or \
-           any(load in new_registers for load, _ in patched.loads.get(net, [])):
-            boundary[net] = ("port", net, "")
-    for register in new_registers:
-        for pin in patched.input_pins(register):
-            net = patched.net(register, pin)
-            if net in patched.driver and patched.driver[net][0] not in cells \
-               and patched.driver[net][0] not in new_registers and pin != "CLK":
-                instance, out_pin = patched.driver[net]
-                boundary[net] = ("pin", instance, out_pin)
-
-    # Every boundary instance must exist in the release under its name
-    for net, (kind, instance, pin) in boundary.items():
-        if kind == "pin" and instance not in release.instances:
-            raise ValueError(f"cone input {instance}/{pin} is not in the release's netlist")
-
-    def net_reference(net):
-        if net in boundary:
-            kind, instance, pin = boundary[net]
-            return f"{kind} {tcl_word(instance)} {pin or '-'}"
-        return f"new {tcl_word(PREFIX + net.lstrip('_').replace('[', '_').replace(']', '_'))} -"
-
-    lines = ["# Generated by eco/cones.py from the patched synthesis and the compare points; do not edit", ""]
-    lines.append(f"set eco_cone_count {len(cells)}")
-    lines.append(f"set eco_new_register_count {len(new_registers)}")
-    lines.append("set eco_cells {")
-    for cell in sorted(cells):
-        master, pins = patched.instances[cell]
-        connections = " ".join(f"{{{pin} {net_reference(net)}}}" for pin, net in sorted(pins.items()))
-        lines.append(f"  {{{PREFIX + cell.lstrip('_')} {master} {{{connections}}}}}")
-    lines.append("}")
-    lines.append("set eco_registers {")
-    for register in new_registers:
-        master, pins = patched.instances[register]
-        match = FLOP_MASTER.match(master)
-        if not match:
-            raise ValueError(f"new register {register} is a {master}, which has no scan twin here")
-        scan_master = f"SDFHx{match.group(1)}_ASAP7_75t_{match.group(2)}"
-        clock = patched.clock_port(register)
-        if not clock:
-            raise ValueError(f"new register {register} has no clock port behind its clock pin")
-        # A register of the release on the same clock net, for the leaf below the same gate
-        clock_net = pins["CLK"]
-        peers = sorted(load for load, pin in patched.loads.get(clock_net, [])
-                       if pin == "CLK" and load in release.instances)
-        if not peers:
-            raise ValueError(f"new register {register} shares its clock net with no register of the release")
-        connections = " ".join(f"{{{pin} {net_reference(net)}}}" for pin, net in sorted(pins.items())
-                               if pin != "CLK")
-        lines.append(f"  {{{tcl_word(register)} {scan_master} {clock} {{{connections}}} "
-                     f"{{{' '.join(tcl_word(peer) for peer in peers[:200])}}}}}")
-    lines.append("}")
-    lines.append("set eco_sinks {")
-    for kind, name, pin, net in sinks:
-        if name in new_registers:
-            continue
-        lines.append(f"  {{{kind} {tcl_word(name)} {pin or '-'} {net_reference(net)}}}")
-    lines.append("}")
-    Path(output_path).write_text("\n".join(lines) + "\n")
-    print(f"cones: {len(points)} compare points, {len(cells)} cells in their cones, "
-          f"{len(new_registers)} new registers, {len(boundary)} cone inputs from the release")
-    return 0
-
-
-if __name__ == "__main__":
-    if len(sys.argv) < 6:
-        print("usage: cones.py PATCHED.v RELEASE.v POINTS OUTPUT.tcl LEF...")
-        sys.exit(2)
-    sys.exit(main(sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4], sys.argv[5:]))
