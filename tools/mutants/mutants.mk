@@ -88,42 +88,40 @@ mutant-eqcheck: | $(SYNTH_LIBERTY)
 	    status=$$?; grep -o 'Verdict: .*' run.log | cut -c 1-400; \
 	    echo "mutant $(MUTANT): eqcheck exit $$status"; exit $$status
 
-# ECO 1
-# The patched RTL is made afresh from rtl/ and the ECO's patch under MUTANTS_ECO1_DIR, as the
-# reference and as the base of the mutated copy. Both clocks stay in the kept part, and the
-# miter is checked under the APB hold rule unless MUTANT_RULE is emptied.
-MUTANTS_ECO1_DIR ?= build/mutants-eco1
+# Access survivors
+# The kept part runs on both clocks, and the miter is checked under the APB hold rule unless
+# MUTANT_RULE is emptied. The reference is rtl/ and the mutated copy rtl/ with the mutant's patch.
+MUTANTS_APB_DIR ?= build/mutants-apb
 MUTANT_RULE ?= tools/mutants/apb_hold.sv
 MUTANT_APB_KEEP := u_apb_regs u_apb_reset_sync u_core_reset_sync
 MUTANT_KEEP_access_clear := $(MUTANT_APB_KEEP)
 MUTANT_KEEP_access_load := $(MUTANT_APB_KEEP)
 MUTANT_KEEP_access_clear_zero := $(MUTANT_APB_KEEP)
 
-MUTANT_ECO1_ROOT = $(MUTANTS_ECO1_DIR)/$(MUTANT)
+MUTANT_APB_ROOT = $(MUTANTS_APB_DIR)/$(MUTANT)
 
-.PHONY: mutant-proofs-eco1 mutant-proof-eco1
-mutant-proofs-eco1: MUTANTS = access_clear access_load
-mutant-proofs-eco1:
-	$(call MUTANT_EACH,mutant-proof-eco1)
+.PHONY: mutant-proofs-apb mutant-proof-apb
+mutant-proofs-apb: MUTANTS = access_clear access_load
+mutant-proofs-apb:
+	$(call MUTANT_EACH,mutant-proof-apb)
 
-mutant-proof-eco1:
+mutant-proof-apb:
 	@test -n "$(MUTANT)" -a -f tools/mutants/$(MUTANT).patch || { echo "no patch for mutant '$(MUTANT)'"; exit 1; }
-	rm -rf $(MUTANT_ECO1_ROOT)
-	mkdir -p $(MUTANT_ECO1_ROOT)/golden $(MUTANT_ECO1_ROOT)/src $(MUTANT_ECO1_ROOT)/proof
-	cp -r rtl $(MUTANT_ECO1_ROOT)/golden/rtl
-	patch -p1 --fuzz=0 -d $(MUTANT_ECO1_ROOT)/golden --quiet < eco/rtl.patch
-	cp -r $(MUTANT_ECO1_ROOT)/golden/rtl $(MUTANT_ECO1_ROOT)/src/rtl
-	patch -p1 --fuzz=0 -d $(MUTANT_ECO1_ROOT)/src --quiet < tools/mutants/$(MUTANT).patch
+	rm -rf $(MUTANT_APB_ROOT)
+	mkdir -p $(MUTANT_APB_ROOT)/golden $(MUTANT_APB_ROOT)/src $(MUTANT_APB_ROOT)/proof
+	cp -r rtl $(MUTANT_APB_ROOT)/golden/rtl
+	cp -r rtl $(MUTANT_APB_ROOT)/src/rtl
+	patch -p1 --fuzz=0 -d $(MUTANT_APB_ROOT)/src --quiet < tools/mutants/$(MUTANT).patch
 	MUTANT_DESIGN=design.json MUTANT_RULE="$(MUTANT_RULE)" \
-	MUTANT_GOLDEN=$(abspath $(MUTANT_ECO1_ROOT)/golden) MUTANT_COPY=$(abspath $(MUTANT_ECO1_ROOT)/src) \
+	MUTANT_GOLDEN=$(abspath $(MUTANT_APB_ROOT)/golden) MUTANT_COPY=$(abspath $(MUTANT_APB_ROOT)/src) \
 	MUTANT_KEEP="$(MUTANT_KEEP_$(MUTANT))" \
 	MUTANT_MACRO_LIBERTY="$(foreach size,64x64 32x46 128x64,$(KIT_LIB_DIR)/fakeregfile_$(size).lib)" \
-	MUTANT_AIGER=$(MUTANT_ECO1_ROOT)/proof/miter.aig \
-	    yosys -q -c tools/mutants/miter_clocks.tcl -l $(MUTANT_ECO1_ROOT)/proof/miter.log > /dev/null 2>&1 \
-	    || { tail -20 $(MUTANT_ECO1_ROOT)/proof/miter.log; exit 1; }
-	timeout $(MUTANT_PROOF_SECONDS) yosys-abc -c "read_aiger $(MUTANT_ECO1_ROOT)/proof/miter.aig; print_stats; strash; dprove -v -T 600; write_cex -n $(MUTANT_ECO1_ROOT)/proof/trace.cex" \
-	    > $(MUTANT_ECO1_ROOT)/proof/dprove.log 2>&1; echo "exit $$?" >> $(MUTANT_ECO1_ROOT)/proof/dprove.log
-	@grep -E 'i/o =|K-step|asserted in frame|Networks are|^exit' $(MUTANT_ECO1_ROOT)/proof/dprove.log | sed 's/\x1b\[[0-9;]*m//g'
-	@grep -q '^Networks are equivalent' $(MUTANT_ECO1_ROOT)/proof/dprove.log \
+	MUTANT_AIGER=$(MUTANT_APB_ROOT)/proof/miter.aig \
+	    yosys -q -c tools/mutants/miter_clocks.tcl -l $(MUTANT_APB_ROOT)/proof/miter.log > /dev/null 2>&1 \
+	    || { tail -20 $(MUTANT_APB_ROOT)/proof/miter.log; exit 1; }
+	timeout $(MUTANT_PROOF_SECONDS) yosys-abc -c "read_aiger $(MUTANT_APB_ROOT)/proof/miter.aig; print_stats; strash; dprove -v -T 600; write_cex -n $(MUTANT_APB_ROOT)/proof/trace.cex" \
+	    > $(MUTANT_APB_ROOT)/proof/dprove.log 2>&1; echo "exit $$?" >> $(MUTANT_APB_ROOT)/proof/dprove.log
+	@grep -E 'i/o =|K-step|asserted in frame|Networks are|^exit' $(MUTANT_APB_ROOT)/proof/dprove.log | sed 's/\x1b\[[0-9;]*m//g'
+	@grep -q '^Networks are equivalent' $(MUTANT_APB_ROOT)/proof/dprove.log \
 	    && echo "mutant $(MUTANT): proved equal$(if $(MUTANT_RULE), under $(notdir $(MUTANT_RULE)))" \
 	    || { echo "mutant $(MUTANT): FAIL, not proved equal$(if $(MUTANT_RULE), under $(notdir $(MUTANT_RULE)))"; exit 1; }
