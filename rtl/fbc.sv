@@ -443,6 +443,7 @@ module fbc (
   // Register files
   fbc_sram_1r1w #(.DEPTH(64), .WIDTH(64)) u_raw0 (
     .clk           (core_clk),
+    .scan_en       (scan_en),
     .write_enable  (raw_write_enable),
     .write_address (raw_write_address),
     .write_data    (raw_write_data[63:0]),
@@ -453,6 +454,7 @@ module fbc (
 
   fbc_sram_1r1w #(.DEPTH(64), .WIDTH(64)) u_raw1 (
     .clk           (core_clk),
+    .scan_en       (scan_en),
     .write_enable  (raw_write_enable),
     .write_address (raw_write_address),
     .write_data    (raw_write_data[127:64]),
@@ -463,6 +465,7 @@ module fbc (
 
   fbc_sram_1r1w #(.DEPTH(32), .WIDTH(46)) u_index (
     .clk           (core_clk),
+    .scan_en       (scan_en),
     .write_enable  (index_write_enable),
     .write_address (index_write_address),
     .write_data    (index_write_data),
@@ -473,6 +476,7 @@ module fbc (
 
   fbc_sram_1r1w #(.DEPTH(64), .WIDTH(64)) u_stage0 (
     .clk           (core_clk),
+    .scan_en       (scan_en),
     .write_enable  (stage_write_enable),
     .write_address (stage_write_address),
     .write_data    (stage_write_data[63:0]),
@@ -483,6 +487,7 @@ module fbc (
 
   fbc_sram_1r1w #(.DEPTH(64), .WIDTH(64)) u_stage1 (
     .clk           (core_clk),
+    .scan_en       (scan_en),
     .write_enable  (stage_write_enable),
     .write_address (stage_write_address),
     .write_data    (stage_write_data[127:64]),
@@ -493,6 +498,7 @@ module fbc (
 
   fbc_sram_1r1w #(.DEPTH(128), .WIDTH(64)) u_meta (
     .clk           (core_clk),
+    .scan_en       (scan_en),
     .write_enable  (meta_write_enable),
     .write_address (meta_write_address),
     .write_data    (meta_write_data),
