@@ -197,7 +197,7 @@ stays open until its covering run has passed and the row is marked closed.
 ECO 1 review
 ============
 
-The coding restriction of release 1.3 (see "Coding restriction (ECO 1)" in the specification) was
+The coding restriction of release 1.3 (see "Coding restriction" in the specification) was
 reviewed twice before its RTL patch was written, each time by a reviewer with only the requirements
 and the plan of the change. The first review found the function sound and four faults in how the
 ECO changes the routed database (E1 to E4). The second was given the ECO's own plan in the
@@ -314,3 +314,60 @@ by the release's design, before the patch.
      - The goals name setup and hold in every mode at SS and FF.
      - Sign-off slack on the ECO's database, both modes and corners
      - closed, eco1_record (slack in both modes at SS, TT and FF)
+
+Release 2.0 review
+==================
+
+The clock gating of release 2.0 (see "Clock gating" in the specification) was reviewed before the
+RTL change by a reviewer with only the requirements and the plan. It found the commit handshake,
+scan shift with ``scan_en`` as test enable, gated writes, hold on the enables and the collector's
+hit on the entry written the cycle before sound, and recomputed the power estimate. It showed four
+faults, each fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 25 8
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - G1
+     - Synchronous resets never reach gated registers, since the group enables are all low in
+       reset. An APB reset alone leaves a written base in its gated shadow register, and a core
+       reset in mid-traffic leaves the palette's valid bits and the collector's entries set.
+     - High
+     - A group's gate enable is its load enable OR its domain's synchronized reset, and OR any
+       clear of the group.
+     - The locked bench's reset runs (``core_reset``, ``apb_reset``) on the RTL and on every
+       netlist; ``make check-xprop``, which checks every gated register with a reset known when
+       its reset ends, and ``make check-xprop-bad``, where a group without its reset term fails
+     - open
+   * - G2
+     - Removing about 3,200 enable multiplexers takes off about 400 um2, so the design places
+       about 43% in an outline set at 46%, and a floorplan check held to 46% fails.
+     - Medium
+     - The outline stays as fixed at RTL freeze, 46% is the utilization that set it, and the check
+       holds outline and die area and reports the placed utilization. Nothing is added to reach an
+       area.
+     - ``make check-floorplan`` on the placed and routed database, ``make check-floorplan-bad``
+       (a die one site wider fails), and sign-off's ``die_area_um2`` goal
+     - open
+   * - G3
+     - A mutant that ties a macro gate's enable high or bypasses it survives every bench run,
+       since a stopped macro clock changes no output.
+     - Low
+     - An assertion in the register-file wrapper that the gated clock never rises while its enable
+       and ``scan_en`` are low, so the bench fails on it.
+     - Mutants on the new RTL, and ``make check-gate-assertion``, where a gate forced open fails
+       the bench on the assertion
+     - open
+   * - G4
+     - The plan said the kit model holds read data, where the kit has no usable simulation model
+       of these macros.
+     - Low
+     - Read data is held because a gated pin sees no edge, and our own model holds it too.
+     - Equivalence of the netlist with the RTL, clock gates as enables
+     - open

@@ -1169,6 +1169,21 @@ layout and the four-block index buffer are unchanged. Synthesis at 24 entries gi
 6,522 of them registers, and 5,977 um2, of which the six macros take 1,275 um2 by their Liberty
 view. For the routed count at 24 entries, see runs/routed_24.
 
+RTL freeze
+----------
+
+The RTL was frozen at 24 palette entries, with the outline that its synthesis set (see Outline).
+From then on an RTL change needs a reason from a report, a review or a failing test. Two changes
+have been made since. The coding restriction came as a new function (see Coding restriction).
+Release 2.0's clock gates (see Clock gating) come from the power split of release 1.2 (runs/
+power_split and runs/release_1.2): of 79.0 mW at TT on the workload, the six register files'
+clock pins take 32.3 mW, charged by the kit's Liberty on every edge whatever the enables do, the
+registers' clock pins 6.7 mW and the tree 3.7 mW. Only the six gates of the AXI writer existed,
+for about 6,500 registers, and 3,184 of the 4,051 registers that have an enable change in under
+1% of the workload's cycles. Placement-only recovery reached 0.34% after three attempts
+(runs/power_recovery), so the clocks are gated in the RTL. The outline, macro places, pin order
+and M8 and M9 grid stay as frozen.
+
 Coding restriction
 ==================
 

@@ -34,7 +34,6 @@ export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M6
 
 # Floorplan
-export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
@@ -42,9 +41,10 @@ export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
-export CORE_UTILIZATION = 46
-export CORE_ASPECT_RATIO = 0.625
-export CORE_MARGIN = 1.08
+# The outline was fixed at RTL freeze, where the synthesized cells and macros took 46% of the core
+# at 1.6:1 with a margin of four rows. Release 2.0's clock gates take cells off and leave it as it is.
+export DIE_AREA = 0 0 148.176 92.610
+export CORE_AREA = 1.728 1.080 146.448 91.530
 export MACRO_CHANNEL = 6
 
 # Placement

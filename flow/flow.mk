@@ -11,7 +11,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 
 # Inputs of each stage besides its settings
 FLOW_FLOORPLAN_FILES = $(FLOW_NETLIST) $(wildcard constraints/*.sdc constraints/*.tcl) \
-  flow/fbc_flow.sdc flow/outline.tcl flow/pins.tcl flow/floorplan.tcl flow/query.tcl \
+  flow/fbc_flow.sdc flow/pins.tcl flow/floorplan.tcl flow/query.tcl \
   flow/scan.tcl flow/post_floorplan.tcl flow/pdn.tcl
 FLOW_PLACE_FILES = flow/post_global_place.tcl flow/placement_checks.tcl
 FLOW_CTS_FILES = flow/pre_cts.tcl flow/post_cts.tcl flow/clock.tcl $(PNR_HOOKS) $(PNR_SETTINGS)
@@ -73,6 +73,20 @@ check-floorplan: $(FLOW_RESULTS)/3_place.odb
 	  CHECK_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v CHECK_CHAINS=$(FLOW_RESULTS)/scan_chains.txt \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# The same check on a copy of the placed layout whose die is one site wider must fail
+.PHONY: check-floorplan-bad
+check-floorplan-bad: $(FLOW_RESULTS)/3_place.odb
+	@mkdir -p build/checks/floorplan-bad
+	awk '/^DIEAREA/ { $$7 = $$7 + 216 } 1' $(FLOW_CHECK_DEF) > build/checks/floorplan-bad/wider.def
+	@grep -m1 '^DIEAREA' build/checks/floorplan-bad/wider.def
+	if FLOW_CONFIG=$(FLOW_CONFIG) CHECK_DEF=build/checks/floorplan-bad/wider.def \
+	  CHECK_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v CHECK_CHAINS=$(FLOW_RESULTS)/scan_chains.txt \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl > build/checks/floorplan-bad/check.log 2>&1; then \
+	  echo "check-floorplan-bad: FAIL, the check passed a changed outline"; exit 1; fi
+	@grep '^FAIL: die' build/checks/floorplan-bad/check.log
+	@echo "check-floorplan-bad: PASS, the check failed the changed outline"
 
 # Placed netlist for the equivalence check
 $(FLOW_RESULTS)/3_place.v: $(FLOW_RESULTS)/3_place.odb flow/placed_netlist.tcl flow/query.tcl

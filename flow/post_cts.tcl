@@ -1,5 +1,23 @@
 source [file join [file dirname [info script]] clock.tcl]
-global register_file_clocks
+
+# Register file gates at their macro pins
+# Each gate starts on the net that feeds the leaf buffer nearest to its pin, and the leveling
+# below then moves it like every other gate.
+global register_file_gates
+set block [ord::get_db_block]
+set leaves [clock_leaves]
+foreach held $register_file_gates {
+  lassign $held gate inst pin old_net
+  lassign [lrange [[$inst findITerm $pin] getAvgXY] 1 2] x y
+  lassign [nearest_leaf $leaves $x $y] driver parent
+  [[$inst findITerm $pin] getNet] setSigType CLOCK
+  [$gate findITerm CLK] connect $parent
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  puts "Clock tree: [$inst getName]/$pin on [$gate getName], fed from [$parent getName]"
+}
+detailed_placement
+estimate_parasitics -placement
 
 # Clock gates at the level of the leaf buffers
 # The tree builder hangs the clock gates near the root, so the gated registers come out early.
@@ -41,28 +59,6 @@ foreach inst $gates {
   puts [format "Clock tree: %s on %s, %.1f ps from its leaf" [$inst getName] [$best getName] $best_error]
 }
 
-# Register files at the level of the leaf buffers
-# Each register file clock pin (25 fF) gets a buffer of its own on the net that feeds the nearest
-# leaf buffer, because the pins are too heavy for a leaf net.
-set leaves [clock_leaves]
-set buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
-foreach clock $register_file_clocks {
-  lassign $clock inst pin old_net
-  set iterm [$inst findITerm $pin]
-  lassign [lrange [$iterm getAvgXY] 1 2] x y
-  lassign [nearest_leaf $leaves $x $y] driver parent
-  set name "clkbuf_regfile_[string map {. _} [$inst getName]]_$pin"
-  # The net takes another name than its buffer: a netlist with both under one name can't be read.
-  set net [odb::dbNet_create $block "clk_regfile_[string map {. _} [$inst getName]]_$pin"]
-  $net setSigType CLOCK
-  set buffer [odb::dbInst_create $block $buffer_master $name]
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts "Clock tree: [$inst getName]/$pin on $name, fed from [$parent getName]"
-}
 global_connect
 detailed_placement
 for {set pass 0} {$pass < 3} {incr pass} {

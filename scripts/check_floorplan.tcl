@@ -3,6 +3,8 @@
 # Targets of the plan
 set target_ratio 1.6
 set target_utilization 46.0
+set target_die {148.176 92.610}
+set target_core {1.728 1.080 146.448 91.530}
 set target_halo 2.0
 set target_channel 6.0
 set target_chains 16
@@ -60,13 +62,24 @@ set core [$block getCoreArea]
 set die_width [microns [$die dx]]
 set die_height [microns [$die dy]]
 
-# Outline
+# Outline, as fixed at RTL freeze
 set ratio [expr {$die_width / $die_height}]
 check {abs($ratio / $target_ratio - 1) <= 0.01} [format "outline ratio %.3f, not %.1f within 1%%" $ratio $target_ratio]
-check {abs(1.0 / [setting CORE_ASPECT_RATIO] - $target_ratio) < 1e-6} \
-  "CORE_ASPECT_RATIO [setting CORE_ASPECT_RATIO] is not 1 / $target_ratio"
+check {abs($die_width - [lindex $target_die 0]) < 1e-3 && abs($die_height - [lindex $target_die 1]) < 1e-3} \
+  [format "die %.3f x %.3f um, not %.3f x %.3f" $die_width $die_height {*}$target_die]
+set core_box [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
+set core_matches 1
+foreach value $core_box target $target_core {
+  if {abs($value - $target) >= 1e-3} {
+    set core_matches 0
+  }
+}
+check {$core_matches} [format "core %.3f %.3f %.3f %.3f, not %s" {*}$core_box $target_core]
+check {[setting DIE_AREA] == "0 0 [join $target_die]"} "DIE_AREA is [setting DIE_AREA]"
+check {[setting CORE_AREA] == $target_core} "CORE_AREA is [setting CORE_AREA]"
 
-# Starting utilization: synthesized cells and macros over the core
+# Utilization: synthesized and placed cells with the macros over the core, reported beside the
+# starting utilization that set the outline
 set master_area {}
 foreach library [[ord::get_db] getLibs] {
   foreach master [$library getMasters] {
@@ -81,10 +94,17 @@ while {[gets $file line] >= 0} {
   }
 }
 close $file
-set utilization [expr {100.0 * $synthesized_area / ([microns [$core dx]] * [microns [$core dy]])}]
-check {abs($utilization - $target_utilization) <= 1.0} \
-  [format "starting utilization %.1f%%, not %.0f%% within 1 point" $utilization $target_utilization]
-check {[setting CORE_UTILIZATION] == $target_utilization} "CORE_UTILIZATION is [setting CORE_UTILIZATION]"
+set placed_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$inst isPlaced] && ![string match TAPCELL* [$master getName]] && ![string match FILLER* [$master getName]]} {
+    set placed_area [expr {$placed_area + [dict get $master_area [$master getName]]}]
+  }
+}
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+check {$synthesized_area > 0} "no synthesized cell found in $::env(CHECK_NETLIST)"
+puts [format "Utilization: synthesized %.1f%%, placed %.1f%% of the %.1f um2 core; the outline was set at %.0f%%" \
+  [expr {100.0 * $synthesized_area / $core_area}] [expr {100.0 * $placed_area / $core_area}] $core_area $target_utilization]
 
 # Routing layers
 check {[setting MIN_ROUTING_LAYER] == [lindex $target_layers 0]} "MIN_ROUTING_LAYER is [setting MIN_ROUTING_LAYER]"

@@ -62,3 +62,8 @@ max = 16.0
 [[goal]]
 figure = "bench_coding_raw_block_cycles"
 max = 17.0
+
+# Release 2.0: power at TT on the workload at least 10% below release 1.3's 78.78 mW
+[[goal]]
+figure = "power_mw"
+max = 70.9
