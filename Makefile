@@ -15,6 +15,7 @@ include tools/sim.mk
 include scripts/check_grade.mk
 include scripts/checks.mk
 include scripts/power.mk
+include scripts/enables.mk
 
 # Reference model and bench vectors
 .PHONY: model-test vectors

@@ -1,0 +1,12 @@
+# Setup slack into the register files' enables and the clock gates' enables, on a sign-off run
+
+ENABLES_SIGNOFF ?= build/signoff/fbc
+
+.PHONY: report-enables
+report-enables:
+	@mkdir -p $(CHECKS_DIR)
+	CHECK_LIBERTY="$(call views_liberty,SS)" CHECK_DATABASE=$(ENABLES_SIGNOFF)/layout/final.odb \
+	  CHECK_SPEF=$(ENABLES_SIGNOFF)/parasitics/SS.spef \
+	  openroad -no_splash -exit scripts/enable_paths.tcl > $(CHECKS_DIR)/enable_paths.log 2>&1; \
+	  status=$$?; \
+	  grep -a -v '^\[\|^read\|^source' $(CHECKS_DIR)/enable_paths.log; exit $$status
