@@ -16,6 +16,7 @@ include scripts/check_grade.mk
 include scripts/checks.mk
 include scripts/power.mk
 include scripts/enables.mk
+include scripts/duty.mk
 
 # Reference model and bench vectors
 .PHONY: model-test vectors

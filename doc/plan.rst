@@ -1262,3 +1262,298 @@ on the free-running ``core_clk``: synthesis infers no clock gate, and the only g
 are the ones instantiated in the RTL. A frame start of generation ``g`` can only follow the last
 block of the earlier frame of generation ``g`` out of the choice, since the input waits until no
 block of that generation is in flight, so a pair never changes under a block that uses it.
+
+Clock gating
+============
+
+Most registers of the block load far less often than the clock runs, and the register files'
+clock pins cost the same on every edge whatever their enables do. We therefore gate the clock of
+every register file pin and of every group of at least 8 registers that share a load enable, where
+that enable is true in under half of the workload's cycles. Every gate is an ``fbc_clock_gate``
+with ``test_enable`` on ``scan_en``, which synthesis maps onto the PDK's ``ICGx1`` cell, so scan
+shift clocks every register. A gated register has no enable multiplexer. It is written as
+``if (reset) q <= RESET; else q <= d;`` on the gated clock.
+
+Because every register outside the reset synchronizers has a synchronous reset, a gate's enable is
+the group's load enable OR its domain's synchronized reset (``~rst_n`` on ``core_clk``,
+``~apb_rst_n`` on ``apb_clk``), OR any clear of the group. A reset thus clocks every gated register
+that has a reset, and a reset of one domain alone clears what it cleared before, even while the
+group's own enable is low. For example, an APB reset alone opens the six shadow-word gates, so a
+base written before the reset reads back as 0 afterwards. A group with no reset (values, queue
+entries, block constants) has no reset term, since loading it in reset would change a value that
+the ungated design kept.
+
+The duty below is the share of cycles of the locked bench's workload test (``+test=workload``,
+44,809 ``core_clk`` and 4,481 ``apb_clk`` cycles, reset cycles included) in which the gate's
+enable is true at the rising edge. ``make duty`` measures it on the RTL (run rtl-gating). The
+saving is (1 - duty) times the group's clock pin power at TT and 1 GHz. A scan flop's clock pin
+(``SDFHx1``, data held) costs 1.150 uW, and a register file clock pin 1.345 pJ on every edge, so
+2.69 mW. Each ``ICGx1`` costs about 0.93 uW itself, which is left out of the savings.
+
+Register gates
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 8 24 8 8
+
+   * - Gate
+     - Group
+     - Registers
+     - Enable
+     - Duty (%)
+     - Saving (mW)
+   * - ``u_palette_encoder.g_quarter[q].g_entry[m].g_used.u_value_gate`` (24)
+     - Palette value of the entry
+     - 32 each
+     - ``load`` (``palette_load_valid`` and the entry's index)
+     - 0.01
+     - 0.883
+   * - ``u_collector.g_entry[e].g_gated.u_value_gate``, entries 1 to 23
+     - Collector value of the entry
+     - 32 each
+     - ``victim_ready & ~sample_hit``
+     - 0.02 to 0.04
+     - 0.846
+   * - ``u_collector.g_entry[e].g_gated.u_count_gate``, entries 1 to 23
+     - Collector count of the entry
+     - 20 each
+     - ``remove | (sample_hit ? entry_match : victim_ready) | ~rst_n``
+     - 0.87 to 1.33
+     - 0.523
+   * - ``u_collector.u_load_gate``
+     - Palette load register (entry, value, valid)
+     - 38
+     - ``load_pending``
+     - 0.32
+     - 0.044
+   * - ``u_input.u_block_gate``
+     - C0 block fields (slot, block index, frame end, generation)
+     - 28
+     - ``block_begin | ~rst_n``
+     - 6.70
+     - 0.030
+   * - ``u_input.g_in_flight[g].u_gate`` (2)
+     - Blocks in flight of the generation
+     - 8 each
+     - ``(increment ^ decrement) | ~rst_n``
+     - 1.35, 6.20
+     - 0.018
+   * - ``u_delta_encoder.u_predictor.u_above_gate``
+     - Pixel above, for the first column
+     - 32
+     - ``valid & first_column``
+     - 23.43
+     - 0.028
+   * - ``u_delta_encoder.u_widths_gate``
+     - Channel widths of the block
+     - 16
+     - ``c1_valid & c1_last``
+     - 5.86
+     - 0.017
+   * - ``u_block_buffer.g_pairs.u_even_gate``
+     - Index field of the even sub-block
+     - 22
+     - ``enc_valid & ~enc_subblock[0]``
+     - 46.87
+     - 0.013
+   * - ``u_mode_select.u_block_gate``
+     - Block index and generation
+     - 25
+     - ``c0_valid & (c0_subblock == 15)``
+     - 5.86
+     - 0.027
+   * - ``u_mode_select.g_queue[i].u_gate`` (4)
+     - Descriptor queue entry
+     - 64 each
+     - ``block_end & (queue_write == i)``
+     - 1.46 to 1.47
+     - 0.290
+   * - ``u_packer.u_reserve_gate``
+     - Metadata reserve pointer
+     - 8
+     - ``pass_start | ~rst_n``
+     - 6.70
+     - 0.009
+   * - ``u_packer.u_constants_gate``
+     - Block constants (coding, widths, offsets, sums, metadata word)
+     - 130
+     - ``descriptor_take``
+     - 5.86
+     - 0.141
+   * - ``u_packer.u_predictor.u_above_gate``
+     - Pixel above, for the first column
+     - 32
+     - ``valid & first_column`` (``valid`` is ``b_valid``)
+     - 23.43
+     - 0.028
+   * - ``u_packer.u_done_gate``
+     - Metadata word of the finished block
+     - 64
+     - ``b_valid & b_last``
+     - 5.86
+     - 0.069
+   * - ``u_packer.u_meta_data_gate``
+     - Metadata write data
+     - 64
+     - ``e_meta``
+     - 5.86
+     - 0.069
+   * - ``u_packer.u_meta_pointer_gate``
+     - Metadata write pointer
+     - 8
+     - ``meta_write_enable | ~rst_n``
+     - 6.70
+     - 0.009
+   * - ``u_axi_writer.u_fetch_gate``
+     - Metadata read pointer
+     - 8
+     - ``fetch | ~rst_n``
+     - 6.70
+     - 0.009
+   * - ``u_axi_writer.u_address_gate``
+     - ``m_axi_awaddr`` and ``m_axi_awlen``
+     - 48
+     - ``aw_load | ~rst_n``
+     - 12.57
+     - 0.048
+   * - ``u_axi_writer.u_writes_gate``
+     - Writes open
+     - 8
+     - ``writes_load | ~rst_n``
+     - 24.19
+     - 0.007
+   * - ``u_axi_writer.g_base_set[g].u_gate`` (2)
+     - Base set of the generation
+     - 101 each
+     - ``(frame_start & generation == g) | ~rst_n``
+     - 0.85
+     - 0.230
+   * - ``u_axi_writer.g_descriptor[e].u_gate`` (2)
+     - Descriptor ring entry
+     - 65 each
+     - ``fetch_pending & (descriptor_write[0] == e)``
+     - 2.93
+     - 0.145
+   * - ``u_axi_writer.g_w_entry[e].u_gate`` (2)
+     - W buffer entry
+     - 131 each
+     - ``w_store & (w_write_slot == e)``
+     - 0.00
+     - 0.301
+   * - ``u_apb_regs.u_error_count_gate``
+     - ERROR_COUNT
+     - 16
+     - ``(axi_error & error_count != 0xFFFF) | ~rst_n``
+     - 0.84
+     - 0.018
+   * - ``u_apb_regs.u_block_count_gate``
+     - BLOCK_COUNT
+     - 32
+     - ``block_start | ~rst_n``
+     - 6.70
+     - 0.034
+   * - ``u_apb_regs.u_frame_count_gate``
+     - FRAME_COUNT
+     - 32
+     - ``frame_start | ~rst_n``
+     - 0.86
+     - 0.036
+   * - ``u_apb_regs.u_serve_gate``
+     - Core-side read data
+     - 32
+     - ``serve``
+     - 0.01
+     - 0.037
+   * - ``u_apb_regs.g_word[w].u_gate`` (6, ``apb_clk``)
+     - Shadow base words: data, metadata and palette base, low and high
+     - 24, 8, 29, 8, 24, 8
+     - ``(register_write & apb_paddr == word) | ~apb_rst_n``
+     - 0.20
+     - 0.116
+   * - ``u_apb_regs.u_commit_gate`` (``apb_clk``)
+     - Committed set (three bases and CODING)
+     - 103
+     - ``commit_accept``
+     - 0.09
+     - 0.118
+   * - ``u_apb_regs.u_read_data_gate`` (``apb_clk``)
+     - APB-side read data of a core-side access
+     - 32
+     - ``(core_up_sync & access_request & access_ack_sync) | ~apb_rst_n``
+     - 0.20
+     - 0.037
+
+The table holds 109 register gates over 3,709 registers, 103 of them new in this release over
+3,115 registers, whose enable multiplexers are gone. Those 103 save an expected 3.50 mW of the
+3.58 mW that the same registers' clock pins draw ungated. The six gates of the write master were
+already in place and save 0.68 mW. The count of the collector is loaded only on its own hit, as the
+victim of a miss, or when the ranking takes the entry out, and in the last case alone it clears,
+so its next value is ``sample_hit ? (entry_match ? count + 1 : 0) : victim_ready``.
+
+Register file gates
+-------------------
+
+Each register file wrapper gates ``wclk`` on the write enable and ``rclk`` on the read enable.
+A macro clock pin is about 25 fF, too heavy for ``ICGx1``, so the layout swaps each of these 12
+gates for the kit's largest, ``ICGx8DC``, which drives the pin at about 42 ps at SS, and places it
+at the pin. Its clock pin is then joined to the tree where the gate's arrival at the macro comes
+closest to that of the registers nearby, as for the other gates. The wrapper asserts that a gated
+clock never rises while its enable and ``scan_en`` are low, because a gate left open would change
+no output that the bench sees.
+
+================================  ==========  ===============
+Instances                         Duty (%)    Saving (mW)
+================================  ==========  ===============
+``u_meta``, both pins             5.86        5.06
+``u_index``, both pins            46.87       2.86
+``u_stage0``, ``u_stage1``        89.77       1.10
+``u_raw0``, ``u_raw1``            93.73       0.68
+Total, 12 gates                               9.70
+================================  ==========  ===============
+
+With the register gates, the expected saving on the workload is 13.2 mW at TT, against the 7.9 mW
+needed to reach 70.9 mW.
+
+Groups left on an enable
+------------------------
+
+No group is held back by timing. Synthesis at SS with ideal clocks gives every gate enable at
+least +310 ps of setup slack at the ``ICGx1`` enable pin, against the +110 ps needed to keep +50 ps
+once the gate's clock pin arrives up to 55 ps early in layout. The tightest enables come from the
+ports, and the collector's lookup-and-count loop is not among them:
+
+=================================================  ==============  ===========================
+Gates                                              Slack (ps)      Path from
+=================================================  ==============  ===========================
+``u_axi_writer.g_w_entry[e].u_gate``               310.0           ``m_axi_wready``
+``u_axi_writer.u_writes_gate``                     325.7           ``m_axi_bvalid``
+``u_input.g_in_flight[g].u_gate``                  417.7           ``s_axis_tvalid``
+``u_input.u_block_gate``                           450.9           ``s_axis_tvalid``
+``u_collector.g_entry[e].g_gated.u_count_gate``    557.0 to 580.1  the search stage and the
+                                                                   table compare
+``u_collector.g_entry[e].g_gated.u_value_gate``    583.7 to 605.2  the table compare
+=================================================  ==============  ===========================
+
+The groups of 8 registers or more that keep their enable do so because it is true in half of the
+cycles or more:
+
+============================================  =========  ========  ===================================
+Group                                         Registers  Duty (%)  Enable
+============================================  =========  ========  ===================================
+``u_input.c0_data``                           128        93.73     ``accept``
+``u_collector`` entry 0 value                 32         86.69     ``victim_ready & ~sample_hit``
+``u_collector`` entry 0 count                 20         87.17     hit, victim or removal
+``u_collector`` search stage 1                132        94.39     ``search_advance | search_restart``
+``u_collector.selected``, ``selected_found``  25         94.39     ``search_advance | search_restart``
+Left neighbours of each predictor             64 each    93.73     ``valid``
+``u_delta_encoder`` block magnitudes          32         93.73     ``c1_valid``
+``u_mode_select.classes``                     30         93.73     ``enc_valid``
+``u_mode_select`` palette sums                8          93.73     ``enc_valid``
+``u_packer.stage_write_data``                 128        89.77     ``e_emit``
+``m_axi_wdata``                               128        100.00    ``w_output_load``
+============================================  =========  ========  ===================================
+
+Entry 0 of the collector is the victim of nearly every miss, because an invalid or least-counted
+entry with the lowest index wins, so on the workload its clock would run almost as often gated as
+free.

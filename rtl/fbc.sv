@@ -198,6 +198,7 @@ module fbc (
     .clk                   (core_clk),
     .rst_n                 (rst_n),
     .port_rst_n            (port_rst_n),
+    .scan_en               (scan_en),
     .s_axis_tdata          (s_axis_tdata),
     .s_axis_tvalid         (s_axis_tvalid),
     .s_axis_tlast          (s_axis_tlast),
@@ -229,6 +230,7 @@ module fbc (
   fbc_collector u_collector (
     .clk                      (core_clk),
     .rst_n                    (rst_n),
+    .scan_en                  (scan_en),
     .c0_valid                 (c0_valid),
     .c0_data                  (c0_data),
     .c0_subblock              (c0_subblock),
@@ -245,6 +247,7 @@ module fbc (
   fbc_palette_encoder u_palette_encoder (
     .clk                      (core_clk),
     .rst_n                    (rst_n),
+    .scan_en                  (scan_en),
     .c0_valid                 (c0_valid),
     .c0_data                  (c0_data),
     .c0_subblock              (c0_subblock),
@@ -268,6 +271,7 @@ module fbc (
   fbc_delta_encoder u_delta_encoder (
     .clk          (core_clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .c0_valid     (c0_valid),
     .c0_data      (c0_data),
     .c0_subblock  (c0_subblock),
@@ -278,6 +282,7 @@ module fbc (
   fbc_block_buffer u_block_buffer (
     .clk                 (core_clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .c0_valid            (c0_valid),
     .c0_data             (c0_data),
     .c0_subblock         (c0_subblock),
@@ -306,6 +311,7 @@ module fbc (
   fbc_mode_select u_mode_select (
     .clk              (core_clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .c0_valid         (c0_valid),
     .c0_subblock      (c0_subblock),
     .c0_block_index   (c0_block_index),
@@ -328,6 +334,7 @@ module fbc (
   fbc_packer u_packer (
     .clk                 (core_clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .block_ready         (block_ready),
     .block_slot          (block_slot),
     .pass_start          (pass_start),
@@ -404,6 +411,7 @@ module fbc (
   fbc_apb_regs u_apb_regs (
     .apb_clk                (apb_clk),
     .apb_rst_n              (apb_reset_n),
+    .scan_en                (scan_en),
     .apb_paddr              (apb_paddr),
     .apb_psel               (apb_psel),
     .apb_penable            (apb_penable),

@@ -10,6 +10,7 @@ module fbc_apb_regs #(
   // APB domain, reset already synchronized
   input  logic        apb_clk,
   input  logic        apb_rst_n,
+  input  logic        scan_en,
   input  logic [11:0] apb_paddr,
   input  logic        apb_psel,
   input  logic        apb_penable,
@@ -138,24 +139,91 @@ module fbc_apb_regs #(
   always_ff @(posedge apb_clk) begin
     if (!apb_rst_n) begin
       enable <= 1'b0;
-      shadow_data_base <= '0;
-      shadow_meta_base <= '0;
-      shadow_palette_base <= '0;
       shadow_coding <= '0;
     end else if (register_write) begin
       case (apb_paddr)
         ADDR_CTRL: enable <= apb_pwdata[0];
-        ADDR_DATA_BASE_LO: shadow_data_base[31:8] <= apb_pwdata[31:8];
-        ADDR_DATA_BASE_HI: shadow_data_base[39:32] <= apb_pwdata[7:0];
-        ADDR_META_BASE_LO: shadow_meta_base[31:3] <= apb_pwdata[31:3];
-        ADDR_META_BASE_HI: shadow_meta_base[39:32] <= apb_pwdata[7:0];
-        ADDR_PALETTE_BASE_LO: shadow_palette_base[31:8] <= apb_pwdata[31:8];
-        ADDR_PALETTE_BASE_HI: shadow_palette_base[39:32] <= apb_pwdata[7:0];
         ADDR_CODING: shadow_coding <= apb_pwdata[1:0];
         default: ;
       endcase
     end
   end
+
+  // Shadow bases, one clock gate for each written word
+  localparam int WORDS = 6;
+  localparam logic [11:0] WORD_ADDRESS [WORDS] = '{
+    ADDR_DATA_BASE_LO, ADDR_DATA_BASE_HI, ADDR_META_BASE_LO,
+    ADDR_META_BASE_HI, ADDR_PALETTE_BASE_LO, ADDR_PALETTE_BASE_HI
+  };
+
+  logic [WORDS-1:0] word_clk;
+  logic [31:8]      shadow_data_low;
+  logic [39:32]     shadow_data_high;
+  logic [31:3]      shadow_meta_low;
+  logic [39:32]     shadow_meta_high;
+  logic [31:8]      shadow_palette_low;
+  logic [39:32]     shadow_palette_high;
+
+  for (genvar word = 0; word < WORDS; word++) begin : g_word
+    fbc_clock_gate u_gate (
+      .clk         (apb_clk),
+      .enable      ((register_write & (apb_paddr == WORD_ADDRESS[word])) | ~apb_rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk[word])
+    );
+  end
+
+  always_ff @(posedge word_clk[0]) begin
+    if (!apb_rst_n) begin
+      shadow_data_low <= '0;
+    end else begin
+      shadow_data_low <= apb_pwdata[31:8];
+    end
+  end
+
+  always_ff @(posedge word_clk[1]) begin
+    if (!apb_rst_n) begin
+      shadow_data_high <= '0;
+    end else begin
+      shadow_data_high <= apb_pwdata[7:0];
+    end
+  end
+
+  always_ff @(posedge word_clk[2]) begin
+    if (!apb_rst_n) begin
+      shadow_meta_low <= '0;
+    end else begin
+      shadow_meta_low <= apb_pwdata[31:3];
+    end
+  end
+
+  always_ff @(posedge word_clk[3]) begin
+    if (!apb_rst_n) begin
+      shadow_meta_high <= '0;
+    end else begin
+      shadow_meta_high <= apb_pwdata[7:0];
+    end
+  end
+
+  always_ff @(posedge word_clk[4]) begin
+    if (!apb_rst_n) begin
+      shadow_palette_low <= '0;
+    end else begin
+      shadow_palette_low <= apb_pwdata[31:8];
+    end
+  end
+
+  always_ff @(posedge word_clk[5]) begin
+    if (!apb_rst_n) begin
+      shadow_palette_high <= '0;
+    end else begin
+      shadow_palette_high <= apb_pwdata[7:0];
+    end
+  end
+
+  assign shadow_data_base = {shadow_data_high, shadow_data_low};
+  assign shadow_meta_base = {shadow_meta_high, shadow_meta_low};
+  assign shadow_palette_base = {shadow_palette_high, shadow_palette_low};
 
   // The committed set changes only while no request can be up, with no commit pending or with
   // the core held in reset, so it is stable whenever the core may take it. It has no reset: an
@@ -165,13 +233,20 @@ module fbc_apb_regs #(
 
   assign commit_accept = commit_write & (~commit_pending | ~core_released_sync);
 
-  always_ff @(posedge apb_clk) begin
-    if (commit_accept) begin
-      committed_data_base <= shadow_data_base;
-      committed_meta_base <= shadow_meta_base;
-      committed_palette_base <= shadow_palette_base;
-      committed_coding <= shadow_coding;
-    end
+  logic commit_clk;
+
+  fbc_clock_gate u_commit_gate (
+    .clk         (apb_clk),
+    .enable      (commit_accept),
+    .test_enable (scan_en),
+    .gated_clk   (commit_clk)
+  );
+
+  always_ff @(posedge commit_clk) begin
+    committed_data_base <= shadow_data_base;
+    committed_meta_base <= shadow_meta_base;
+    committed_palette_base <= shadow_palette_base;
+    committed_coding <= shadow_coding;
   end
 
   // Commit handshake. Once a reset core is released the committed set, if there is one, is
@@ -242,7 +317,6 @@ module fbc_apb_regs #(
       access_select <= SELECT_STATUS;
       access_write <= 1'b0;
       access_clear <= 2'b00;
-      access_read_data <= '0;
     end else begin
       if (!core_up_sync) begin
         access_request <= 1'b0;
@@ -253,13 +327,29 @@ module fbc_apb_regs #(
         access_clear <= apb_pwdata[1:0];
       end else if (access_request & access_ack_sync) begin
         access_request <= 1'b0;
-        access_read_data <= core_read_data;
       end
       if (access_end) begin
         access_done <= 1'b0;
       end else if (core_up_sync & access_request & access_ack_sync) begin
         access_done <= 1'b1;
       end
+    end
+  end
+
+  logic read_data_clk;
+
+  fbc_clock_gate u_read_data_gate (
+    .clk         (apb_clk),
+    .enable      ((core_up_sync & access_request & access_ack_sync) | ~apb_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
+    if (!apb_rst_n) begin
+      access_read_data <= '0;
+    end else begin
+      access_read_data <= core_read_data;
     end
   end
 
@@ -374,14 +464,11 @@ module fbc_apb_regs #(
     end
   end
 
-  // Status flags and counters, a new error wins over its clear
+  // Status flags, a new error wins over its clear
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       axi_error_flag <= 1'b0;
       tlast_error_flag <= 1'b0;
-      error_count <= 16'd0;
-      block_count <= 32'd0;
-      frame_count <= 32'd0;
     end else begin
       if (axi_error) begin
         axi_error_flag <= 1'b1;
@@ -393,30 +480,78 @@ module fbc_apb_regs #(
       end else if (clear_errors & access_clear[1]) begin
         tlast_error_flag <= 1'b0;
       end
-      if (axi_error & (error_count != 16'hFFFF)) begin
-        error_count <= error_count + 16'd1;
-      end
-      if (block_start) begin
-        block_count <= block_count + 32'd1;
-      end
-      if (frame_start) begin
-        frame_count <= frame_count + 32'd1;
-      end
+    end
+  end
+
+  // Counters
+  logic error_count_clk;
+  logic block_count_clk;
+  logic frame_count_clk;
+
+  fbc_clock_gate u_error_count_gate (
+    .clk         (clk),
+    .enable      ((axi_error & (error_count != 16'hFFFF)) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (error_count_clk)
+  );
+
+  fbc_clock_gate u_block_count_gate (
+    .clk         (clk),
+    .enable      (block_start | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (block_count_clk)
+  );
+
+  fbc_clock_gate u_frame_count_gate (
+    .clk         (clk),
+    .enable      (frame_start | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (frame_count_clk)
+  );
+
+  always_ff @(posedge error_count_clk) begin
+    if (!rst_n) begin
+      error_count <= 16'd0;
+    end else begin
+      error_count <= error_count + 16'd1;
+    end
+  end
+
+  always_ff @(posedge block_count_clk) begin
+    if (!rst_n) begin
+      block_count <= 32'd0;
+    end else begin
+      block_count <= block_count + 32'd1;
+    end
+  end
+
+  always_ff @(posedge frame_count_clk) begin
+    if (!rst_n) begin
+      frame_count <= 32'd0;
+    end else begin
+      frame_count <= frame_count + 32'd1;
     end
   end
 
   // Read data, held for the APB side while the acknowledge is up. It has no reset, so a core
   // reset that meets an acknowledge already on its way leaves a whole word behind.
-  always_ff @(posedge clk) begin
-    if (serve) begin
-      case (access_select)
-        SELECT_STATUS: core_read_data <= {27'd0, tlast_error_flag, axi_error_flag, generation, 1'b0, core_idle};
-        SELECT_ERROR: core_read_data <= {30'd0, tlast_error_flag, axi_error_flag};
-        SELECT_ERROR_COUNT: core_read_data <= {16'd0, error_count};
-        SELECT_BLOCK_COUNT: core_read_data <= block_count;
-        default: core_read_data <= frame_count;
-      endcase
-    end
+  logic serve_clk;
+
+  fbc_clock_gate u_serve_gate (
+    .clk         (clk),
+    .enable      (serve),
+    .test_enable (scan_en),
+    .gated_clk   (serve_clk)
+  );
+
+  always_ff @(posedge serve_clk) begin
+    case (access_select)
+      SELECT_STATUS: core_read_data <= {27'd0, tlast_error_flag, axi_error_flag, generation, 1'b0, core_idle};
+      SELECT_ERROR: core_read_data <= {30'd0, tlast_error_flag, axi_error_flag};
+      SELECT_ERROR_COUNT: core_read_data <= {16'd0, error_count};
+      SELECT_BLOCK_COUNT: core_read_data <= block_count;
+      default: core_read_data <= frame_count;
+    endcase
   end
 
 endmodule

@@ -144,17 +144,30 @@ module fbc_axi_writer #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      meta_read_pointer <= 8'd0;
       fetch_pending <= 1'b0;
       descriptor_write <= 2'd0;
     end else begin
       fetch_pending <= fetch;
-      if (fetch) begin
-        meta_read_pointer <= meta_read_pointer + 8'd1;
-      end
       if (fetch_pending) begin
         descriptor_write <= descriptor_write + 2'd1;
       end
+    end
+  end
+
+  logic fetch_clk;
+
+  fbc_clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (fetch | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
+    if (!rst_n) begin
+      meta_read_pointer <= 8'd0;
+    end else begin
+      meta_read_pointer <= meta_read_pointer + 8'd1;
     end
   end
 
@@ -300,14 +313,29 @@ module fbc_axi_writer #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       aw_valid <= 1'b0;
-      m_axi_awaddr <= 40'd0;
-      m_axi_awlen <= 8'd0;
     end else if (aw_load) begin
       aw_valid <= 1'b1;
-      m_axi_awaddr <= aw_next_address;
-      m_axi_awlen <= aw_next_length;
     end else if (m_axi_awready) begin
       aw_valid <= 1'b0;
+    end
+  end
+
+  logic address_clk;
+
+  fbc_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (aw_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    if (!rst_n) begin
+      m_axi_awaddr <= 40'd0;
+      m_axi_awlen <= 8'd0;
+    end else begin
+      m_axi_awaddr <= aw_next_address;
+      m_axi_awlen <= aw_next_length;
     end
   end
 
@@ -317,15 +345,29 @@ module fbc_axi_writer #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      writes_open <= 8'd0;
       axi_error <= 1'b0;
     end else begin
       axi_error <= b_taken & (m_axi_bresp != 2'b00);
-      if (aw_load & ~b_taken) begin
-        writes_open <= writes_open + 8'd1;
-      end else if (b_taken & ~aw_load & (writes_open != 8'd0)) begin
-        writes_open <= writes_open - 8'd1;
-      end
+    end
+  end
+
+  logic writes_load;
+  logic writes_clk;
+
+  assign writes_load = (aw_load & ~b_taken) | (b_taken & ~aw_load & (writes_open != 8'd0));
+
+  fbc_clock_gate u_writes_gate (
+    .clk         (clk),
+    .enable      (writes_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (writes_clk)
+  );
+
+  always_ff @(posedge writes_clk) begin
+    if (!rst_n) begin
+      writes_open <= 8'd0;
+    end else begin
+      writes_open <= aw_load ? writes_open + 8'd1 : writes_open - 8'd1;
     end
   end
 

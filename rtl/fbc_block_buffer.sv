@@ -8,6 +8,7 @@ module fbc_block_buffer
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   input  logic                    c0_valid,
   input  logic [127:0]            c0_data,
@@ -55,11 +56,17 @@ module fbc_block_buffer
 
   if (INDEX_WORD_PAIRS != 0) begin : g_pairs
     logic [FIELD_BITS-1:0] even_field;
+    logic                  even_clk;
 
-    always_ff @(posedge clk) begin
-      if (enc_valid && !enc_subblock[0]) begin
-        even_field <= index_field;
-      end
+    fbc_clock_gate u_even_gate (
+      .clk         (clk),
+      .enable      (enc_valid && !enc_subblock[0]),
+      .test_enable (scan_en),
+      .gated_clk   (even_clk)
+    );
+
+    always_ff @(posedge even_clk) begin
+      even_field <= index_field;
     end
 
     assign index_write_enable = enc_valid && enc_subblock[0];

@@ -10,6 +10,7 @@ module fbc_collector
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic                  c0_valid,
   input  logic [127:0]          c0_data,
@@ -63,7 +64,7 @@ module fbc_collector
 
   // Table
   logic [PALETTE_ENTRIES-1:0]                 entry_valid;
-  logic [31:0]                                entry_value [PALETTE_ENTRIES];
+  logic [PALETTE_ENTRIES-1:0][31:0]           entry_value;
   logic [PALETTE_ENTRIES-1:0][COUNT_BITS-1:0] entry_count;
   logic [PALETTE_ENTRIES-1:0]                 entry_match;
   logic [PALETTE_ENTRIES-1:0]                 selected;
@@ -81,7 +82,6 @@ module fbc_collector
     logic                  remove;
     logic                  victim_ready;
     logic [COUNT_BITS-1:0] count_next;
-    logic [COUNT_BITS-1:0] count_kept;
     logic [COUNT_BITS-1:0] count_on_hit;
     logic [COUNT_BITS-1:0] count_on_miss;
 
@@ -90,17 +90,6 @@ module fbc_collector
     assign victim_ready = sample_valid && selected[entry];
 
     assign count_next = (entry_count[entry] == COUNT_MAX) ? COUNT_MAX : entry_count[entry] + 1'b1;
-    assign count_kept = remove ? '0 : entry_count[entry];
-    assign count_on_hit = entry_match[entry] ? count_next : count_kept;
-    assign count_on_miss = victim_ready ? COUNT_BITS'(1) : count_kept;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        entry_count[entry] <= '0;
-      end else begin
-        entry_count[entry] <= sample_hit ? count_on_hit : count_on_miss;
-      end
-    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -112,8 +101,61 @@ module fbc_collector
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (victim_ready && !sample_hit) begin
+    // Entry 0 is the victim of almost every miss on the workload, so its clock runs free.
+    if (entry == 0) begin : g_free
+      logic [COUNT_BITS-1:0] count_kept;
+
+      assign count_kept = remove ? '0 : entry_count[entry];
+      assign count_on_hit = entry_match[entry] ? count_next : count_kept;
+      assign count_on_miss = victim_ready ? COUNT_BITS'(1) : count_kept;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          entry_count[entry] <= '0;
+        end else begin
+          entry_count[entry] <= sample_hit ? count_on_hit : count_on_miss;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (victim_ready && !sample_hit) begin
+          entry_value[entry] <= sample_pixel[QUARTER];
+        end
+      end
+    end else begin : g_gated
+      logic count_load;
+      logic count_clk;
+      logic value_clk;
+
+      // A count loads on its hit, as the victim of a miss, or when ranking takes it out, and
+      // only in that case does it clear.
+      assign count_on_hit = entry_match[entry] ? count_next : '0;
+      assign count_on_miss = COUNT_BITS'(victim_ready);
+      assign count_load = remove | (sample_hit ? entry_match[entry] : victim_ready);
+
+      fbc_clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (count_load | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (count_clk)
+      );
+
+      always_ff @(posedge count_clk) begin
+        if (!rst_n) begin
+          entry_count[entry] <= '0;
+        end else begin
+          entry_count[entry] <= sample_hit ? count_on_hit : count_on_miss;
+        end
+      end
+
+      fbc_clock_gate u_value_gate (
+        .clk         (clk),
+        .enable      (victim_ready && !sample_hit),
+        .test_enable (scan_en),
+        .gated_clk   (value_clk)
+      );
+
+      always_ff @(posedge value_clk) begin
         entry_value[entry] <= sample_pixel[QUARTER];
       end
     end
@@ -247,12 +289,19 @@ module fbc_collector
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_pending) begin
-      palette_load_entry <= rank_entry;
-      palette_load_value <= selected_value;
-      palette_load_entry_valid <= selected_found;
-    end
+  logic load_clk;
+
+  fbc_clock_gate u_load_gate (
+    .clk         (clk),
+    .enable      (load_pending),
+    .test_enable (scan_en),
+    .gated_clk   (load_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
+    palette_load_entry <= rank_entry;
+    palette_load_value <= selected_value;
+    palette_load_entry_valid <= selected_found;
   end
 
 endmodule

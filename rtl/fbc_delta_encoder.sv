@@ -9,6 +9,7 @@ module fbc_delta_encoder
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         c0_valid,
   input  logic [127:0] c0_data,
@@ -34,6 +35,7 @@ module fbc_delta_encoder
   // C1: residuals and their magnitudes
   fbc_delta_predictor u_predictor (
     .clk       (clk),
+    .scan_en   (scan_en),
     .valid     (c0_valid),
     .subblock  (c0_subblock),
     .data      (c0_data),
@@ -95,21 +97,28 @@ module fbc_delta_encoder
   end
 
   // Widths at block end, held until the next block ends
-  always_ff @(posedge clk) begin
-    if (c1_valid && c1_last) begin
-      for (int c = 0; c < 4; c++) begin
-        logic [3:0] width;
-        width = 4'd0;
-        for (int b = 0; b < 7; b++) begin
-          if (final_magnitude[c][b]) begin
-            width = 4'(b + 2);
-          end
+  logic widths_clk;
+
+  fbc_clock_gate u_widths_gate (
+    .clk         (clk),
+    .enable      (c1_valid && c1_last),
+    .test_enable (scan_en),
+    .gated_clk   (widths_clk)
+  );
+
+  always_ff @(posedge widths_clk) begin
+    for (int c = 0; c < 4; c++) begin
+      logic [3:0] width;
+      width = 4'd0;
+      for (int b = 0; b < 7; b++) begin
+        if (final_magnitude[c][b]) begin
+          width = 4'(b + 2);
         end
-        if (final_nonzero[c] && width == 4'd0) begin
-          width = 4'd1;
-        end
-        delta_widths[4*c +: 4] <= width;
       end
+      if (final_nonzero[c] && width == 4'd0) begin
+        width = 4'd1;
+      end
+      delta_widths[4*c +: 4] <= width;
     end
   end
 

@@ -2,6 +2,7 @@
 
 module fbc_delta_predictor (
   input  logic         clk,
+  input  logic         scan_en,
 
   input  logic         valid,
   input  logic [3:0]   subblock,
@@ -33,10 +34,17 @@ module fbc_delta_predictor (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (valid && first_column) begin
-      above <= pixel[2];
-    end
+  logic above_clk;
+
+  fbc_clock_gate u_above_gate (
+    .clk         (clk),
+    .enable      (valid && first_column),
+    .test_enable (scan_en),
+    .gated_clk   (above_clk)
+  );
+
+  always_ff @(posedge above_clk) begin
+    above <= pixel[2];
   end
 
   // The block's first pixel is predicted from zero, so its residual is the pixel itself.

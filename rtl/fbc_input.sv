@@ -8,6 +8,7 @@ module fbc_input (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         port_rst_n,
+  input  logic         scan_en,
 
   // Pixel stream
   input  logic [127:0] s_axis_tdata,
@@ -53,7 +54,7 @@ module fbc_input (
   logic       first_frame;
   logic       end_wait;
   logic       ranking;
-  logic [7:0] blocks_in_flight [2];
+  logic [1:0][7:0] blocks_in_flight;
 
   // Handshake
   logic accept;
@@ -137,19 +138,26 @@ module fbc_input (
     assign increment = block_begin & (block_generation == 1'(g));
     assign decrement = block_done & (block_done_generation == 1'(g));
 
-    always_ff @(posedge clk) begin
+    logic count_clk;
+
+    fbc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((increment ^ decrement) | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
       if (!rst_n) begin
         blocks_in_flight[g] <= 8'd0;
-      end else if (increment & ~decrement) begin
-        blocks_in_flight[g] <= blocks_in_flight[g] + 8'd1;
-      end else if (decrement & ~increment) begin
-        blocks_in_flight[g] <= blocks_in_flight[g] - 8'd1;
+      end else begin
+        blocks_in_flight[g] <= increment ? blocks_in_flight[g] + 8'd1 : blocks_in_flight[g] - 8'd1;
       end
     end
   end
 
-  // C0 register. The pixel data holds between beats to keep the compare array quiet. It takes
-  // no clock gate because a gated flop fed straight from a port races the stimulus in simulation.
+  // C0 register. The pixel data holds between beats to keep the compare array quiet. Its enable is
+  // true in most cycles, so it takes no clock gate.
   always_ff @(posedge clk) begin
     if (accept) begin
       c0_data <= s_axis_tdata;
@@ -160,21 +168,35 @@ module fbc_input (
     if (!rst_n) begin
       c0_valid <= 1'b0;
       c0_subblock <= 4'd0;
-      c0_slot <= 2'd0;
-      c0_block_index <= 24'd0;
-      c0_frame_end <= 1'b0;
-      c0_generation <= 1'b0;
     end else begin
       c0_valid <= accept;
       if (accept) begin
         c0_subblock <= subblock_count;
       end
-      if (block_begin) begin
-        c0_slot <= slot_pointer;
-        c0_block_index <= s_axis_tuser[23:0];
-        c0_frame_end <= s_axis_tuser[24];
-        c0_generation <= block_generation;
-      end
+    end
+  end
+
+  // Block fields of C0
+  logic block_clk;
+
+  fbc_clock_gate u_block_gate (
+    .clk         (clk),
+    .enable      (block_begin | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
+    if (!rst_n) begin
+      c0_slot <= 2'd0;
+      c0_block_index <= 24'd0;
+      c0_frame_end <= 1'b0;
+      c0_generation <= 1'b0;
+    end else begin
+      c0_slot <= slot_pointer;
+      c0_block_index <= s_axis_tuser[23:0];
+      c0_frame_end <= s_axis_tuser[24];
+      c0_generation <= block_generation;
     end
   end
 

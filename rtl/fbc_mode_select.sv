@@ -10,6 +10,7 @@ module fbc_mode_select
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        c0_valid,
   input  logic [3:0]  c0_subblock,
@@ -58,17 +59,24 @@ module fbc_mode_select
   logic [31:0] coding_info;
   logic [63:0] meta_word;
 
-  logic [63:0] queue [4];
+  logic [3:0][63:0] queue;
   logic [1:0]  queue_write;
   logic [1:0]  queue_read;
   logic [2:0]  queue_count;
 
   // Block index and generation, held from the block's last input beat
-  always_ff @(posedge clk) begin
-    if (c0_valid && c0_subblock == 4'd15) begin
-      block_index <= c0_block_index;
-      block_generation <= c0_generation;
-    end
+  logic block_clk;
+
+  fbc_clock_gate u_block_gate (
+    .clk         (clk),
+    .enable      (c0_valid && c0_subblock == 4'd15),
+    .test_enable (scan_en),
+    .gated_clk   (block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
+    block_index <= c0_block_index;
+    block_generation <= c0_generation;
   end
 
   // Coding restriction of each generation, taken at its frame start as the writer takes the bases
@@ -149,9 +157,18 @@ module fbc_mode_select
   assign meta_word = {block_index, coding_info, block_generation, beats, coding};
 
   // Descriptor queue
-  always_ff @(posedge clk) begin
-    if (block_end) begin
-      queue[queue_write] <= meta_word;
+  for (genvar i = 0; i < 4; i++) begin : g_queue
+    logic entry_clk;
+
+    fbc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (block_end && queue_write == 2'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      queue[i] <= meta_word;
     end
   end
 

@@ -11,6 +11,7 @@ module fbc_packer
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         block_ready,
   input  logic [1:0]   block_slot,
@@ -147,14 +148,29 @@ module fbc_packer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_reserve <= '0;
-      meta_reserve <= '0;
     end else begin
       if (pass_start) begin
         stage_reserve <= stage_reserve + 7'(BLOCK_BEATS);
-        meta_reserve <= meta_reserve + 8'd1;
       end else if (descriptor_take) begin
         stage_reserve <= stage_reserve - 7'(5'(BLOCK_BEATS) - descriptor_beats);
       end
+    end
+  end
+
+  logic reserve_clk;
+
+  fbc_clock_gate u_reserve_gate (
+    .clk         (clk),
+    .enable      (pass_start | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (reserve_clk)
+  );
+
+  always_ff @(posedge reserve_clk) begin
+    if (!rst_n) begin
+      meta_reserve <= '0;
+    end else begin
+      meta_reserve <= meta_reserve + 8'd1;
     end
   end
 
@@ -181,21 +197,28 @@ module fbc_packer
   logic [7:0]  block_first_length;
   logic [63:0] block_meta;
 
-  always_ff @(posedge clk) begin
-    if (descriptor_take) begin
-      block_coding <= descriptor_coding;
-      block_width <= descriptor_width;
-      block_green_offset <= descriptor_width[0];
-      block_blue_offset <= 5'(descriptor_width[0]) + 5'(descriptor_width[1]);
-      block_alpha_offset <= 5'(descriptor_width[0]) + 5'(descriptor_width[1])
-                            + 5'(descriptor_width[2]);
-      block_sum <= head_width_sum;
-      block_sum_triple <= 7'({head_width_sum, 1'b0}) + 7'(head_width_sum);
-      block_sum_plus_32 <= 7'd32 + 7'(head_width_sum);
-      block_sum_plus_16 <= 6'd16 + head_width_sum;
-      block_first_length <= 8'd32 + 8'({head_width_sum, 1'b0}) + 8'(head_width_sum);
-      block_meta <= descriptor_meta;
-    end
+  logic constants_clk;
+
+  fbc_clock_gate u_constants_gate (
+    .clk         (clk),
+    .enable      (descriptor_take),
+    .test_enable (scan_en),
+    .gated_clk   (constants_clk)
+  );
+
+  always_ff @(posedge constants_clk) begin
+    block_coding <= descriptor_coding;
+    block_width <= descriptor_width;
+    block_green_offset <= descriptor_width[0];
+    block_blue_offset <= 5'(descriptor_width[0]) + 5'(descriptor_width[1]);
+    block_alpha_offset <= 5'(descriptor_width[0]) + 5'(descriptor_width[1])
+                          + 5'(descriptor_width[2]);
+    block_sum <= head_width_sum;
+    block_sum_triple <= 7'({head_width_sum, 1'b0}) + 7'(head_width_sum);
+    block_sum_plus_32 <= 7'd32 + 7'(head_width_sum);
+    block_sum_plus_16 <= 6'd16 + head_width_sum;
+    block_first_length <= 8'd32 + 8'({head_width_sum, 1'b0}) + 8'(head_width_sum);
+    block_meta <= descriptor_meta;
   end
 
   // Read data registered before any logic
@@ -249,6 +272,7 @@ module fbc_packer
 
   fbc_delta_predictor u_predictor (
     .clk       (clk),
+    .scan_en   (scan_en),
     .valid     (b_valid),
     .subblock  (b_subblock),
     .data      (b_raw),
@@ -359,10 +383,17 @@ module fbc_packer
 
   // The metadata word leaves the block registers with the last sub-block, because the next
   // block's descriptor is taken in the same cycle.
-  always_ff @(posedge clk) begin
-    if (b_valid && b_last) begin
-      done_meta <= block_meta;
-    end
+  logic done_clk;
+
+  fbc_clock_gate u_done_gate (
+    .clk         (clk),
+    .enable      (b_valid && b_last),
+    .test_enable (scan_en),
+    .gated_clk   (done_clk)
+  );
+
+  always_ff @(posedge done_clk) begin
+    done_meta <= block_meta;
   end
 
   // Stage C: delta pixels placed in the chunk, beat schedule from the running offset
@@ -538,9 +569,19 @@ module fbc_packer
     if (e_emit) begin
       stage_write_data <= beat;
     end
-    if (e_meta) begin
-      meta_write_data <= done_meta;
-    end
+  end
+
+  logic meta_data_clk;
+
+  fbc_clock_gate u_meta_data_gate (
+    .clk         (clk),
+    .enable      (e_meta),
+    .test_enable (scan_en),
+    .gated_clk   (meta_data_clk)
+  );
+
+  always_ff @(posedge meta_data_clk) begin
+    meta_write_data <= done_meta;
   end
 
   // Write pointers advance with each write, so the writer never sees an entry before it is in
@@ -548,14 +589,25 @@ module fbc_packer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_write_pointer <= '0;
+    end else if (stage_write_enable) begin
+      stage_write_pointer <= stage_write_pointer + 7'd1;
+    end
+  end
+
+  logic meta_pointer_clk;
+
+  fbc_clock_gate u_meta_pointer_gate (
+    .clk         (clk),
+    .enable      (meta_write_enable | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (meta_pointer_clk)
+  );
+
+  always_ff @(posedge meta_pointer_clk) begin
+    if (!rst_n) begin
       meta_write_pointer <= '0;
     end else begin
-      if (stage_write_enable) begin
-        stage_write_pointer <= stage_write_pointer + 7'd1;
-      end
-      if (meta_write_enable) begin
-        meta_write_pointer <= meta_write_pointer + 8'd1;
-      end
+      meta_write_pointer <= meta_write_pointer + 8'd1;
     end
   end
 

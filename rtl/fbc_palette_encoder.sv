@@ -9,6 +9,7 @@ module fbc_palette_encoder
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   input  logic                        c0_valid,
   input  logic [127:0]                c0_data,
@@ -36,9 +37,9 @@ module fbc_palette_encoder
   localparam int QUARTERS = 4;
   localparam int QUARTER_ENTRIES = (PALETTE_ENTRIES + QUARTERS - 1) / QUARTERS;
 
-  logic [PALETTE_ENTRIES-1:0] palette_valid;
-  logic [31:0]                palette_value [PALETTE_ENTRIES];
-  logic [PALETTE_ENTRIES-1:0] pixel_match [SUBBLOCK_PIXELS];
+  logic [PALETTE_ENTRIES-1:0]       palette_valid;
+  logic [PALETTE_ENTRIES-1:0][31:0] palette_value;
+  logic [PALETTE_ENTRIES-1:0]       pixel_match [SUBBLOCK_PIXELS];
 
   // Palette entries with their comparators, grouped by quarter of the array
   for (genvar quarter = 0; quarter < QUARTERS; quarter++) begin : g_quarter
@@ -47,6 +48,7 @@ module fbc_palette_encoder
 
       if (ENTRY < PALETTE_ENTRIES) begin : g_used
         logic load;
+        logic value_clk;
 
         assign load = palette_load_valid && (palette_load_entry == INDEX_BITS'(ENTRY));
 
@@ -58,10 +60,15 @@ module fbc_palette_encoder
           end
         end
 
-        always_ff @(posedge clk) begin
-          if (load) begin
-            palette_value[ENTRY] <= palette_load_value;
-          end
+        fbc_clock_gate u_value_gate (
+          .clk         (clk),
+          .enable      (load),
+          .test_enable (scan_en),
+          .gated_clk   (value_clk)
+        );
+
+        always_ff @(posedge value_clk) begin
+          palette_value[ENTRY] <= palette_load_value;
         end
 
         for (genvar pixel = 0; pixel < SUBBLOCK_PIXELS; pixel++) begin : g_pixel
