@@ -9,3 +9,6 @@ SIM_GATES_RUN_ARGS = +verilator+rand+reset+2
 
 # Two-state build of the bench with the RTL, for the run at another palette size
 SIM_BENCH_BUILD = poppy verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 --top-module fbc_tb
+
+# Four-state run of the bench with the RTL, for the enable duty monitor
+SIM_DUTY = poppy sim --threads 4 --seed 1 --timescale 1ns/1ps
