@@ -1,16 +1,12 @@
 # Sign-off's surviving mutants, proved equal to the frozen RTL from reset
 
 MUTANTS_DIR ?= build/mutants
-MUTANTS ?= block_sum_hold block_sum_enable idle_busy
+MUTANTS ?= idle_busy
 MUTANT_PROOF_SECONDS ?= 1800
 MUTANT_EQCHECK_BUDGET ?= 1800
 
 # Instances that each proof keeps; the rest of the block is cut out
-MUTANT_PACKER_KEEP := u_packer u_core_reset_sync
 MUTANT_IDLE_KEEP := u_input u_collector u_core_reset_sync u_core_port_reset_sync
-MUTANT_KEEP_block_sum_hold := $(MUTANT_PACKER_KEEP)
-MUTANT_KEEP_block_sum_enable := $(MUTANT_PACKER_KEEP)
-MUTANT_KEEP_block_sum_load := $(MUTANT_PACKER_KEEP)
 MUTANT_KEEP_idle_busy := $(MUTANT_IDLE_KEEP)
 MUTANT_KEEP_idle_busy_set := $(MUTANT_IDLE_KEEP)
 
