@@ -161,6 +161,30 @@ proc driver_input_net {net} {
   [input_iterm [$driver getInst]] getNet
 }
 
+# Clock port that a clock net comes from, through buffers and gates, or nothing
+proc clock_port_of {net} {
+  while {$net != "NULL"} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver [net_driver_iterm $net]
+    if {$driver == "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^ICG} $master_name]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV)} $master_name]} {
+      set net [[input_iterm $inst] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
 # A register clock pin behind a clock gate, through the buffers of its subtree
 proc gated_sink {gate} {
   set net [[$gate findITerm GCLK] getNet]

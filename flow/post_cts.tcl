@@ -27,9 +27,11 @@ set block [ord::get_db_block]
 # The gates are listed first, because a move can remove idle tree buffers that the loop would
 # otherwise still visit.
 set leaves [clock_leaves]
+# The leaves are those of core_clk, so the gates of apb_clk stay where the tree builder hung them.
 set gates {}
 foreach inst [$block getInsts] {
-  if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+  if {[regexp {^ICG} [[$inst getMaster] getName]]
+      && [clock_port_of [[$inst findITerm CLK] getNet]] == "core_clk"} {
     lappend gates $inst
   }
 }
