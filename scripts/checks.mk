@@ -15,18 +15,104 @@ CHECK_SIGNOFF ?= build/signoff/fbc
 CHECK_RTL ?= rtl
 CHECK_CLOCKS ?= core_clk,apb_clk
 
-.PHONY: checks check-xprop check-scan check-vt check-trunk check-pipe check-clock check-clock-slew check-grade-read
-checks: check-xprop check-scan check-vt check-trunk check-pipe check-clock check-clock-slew check-grade-read check-entries
+.PHONY: checks check-xprop check-xprop-bad check-gate-assertion check-scan check-vt check-trunk check-pipe check-clock check-clock-slew check-grade-read
+checks: check-xprop check-xprop-bad check-gate-assertion check-scan check-vt check-trunk check-pipe check-clock check-clock-slew check-grade-read check-entries
 
 # Four-state reset simulation of the RTL
 CHECK_RTL_FILES = $(CHECK_RTL)/fbc_pkg.sv $(filter-out %/fbc_pkg.sv,$(sort $(wildcard $(CHECK_RTL)/*.sv))) \
     $(wildcard rtl/models/*.sv)
+XPROP_DIR = $(CHECKS_DIR)/xprop
+XPROP_BLACKBOXES = $(foreach module,fbc_clock_gate fbc_reset_sync $(basename $(notdir $(wildcard rtl/models/*.sv))), \
+    --blackboxed-module $(module))
 
+XPROP_FLOPS = read_slang --ignore-assertions --no-implicit-memories $(XPROP_BLACKBOXES) --top fbc $(CHECK_RTL_FILES); \
+    hierarchy -top fbc; proc; flatten; opt_clean; opt_dff; opt_clean; write_json $(XPROP_DIR)/fbc.json
+
+# The registers behind clock gates are found in the elaborated RTL, with the gates, reset
+# synchronizers and macro models kept as black boxes, and their checks are generated for the bench.
 check-xprop:
-	@mkdir -p $(CHECKS_DIR)/xprop
-	$(SIM_FOUR_STATE) --top fbc_xprop_tb $(CHECK_RTL_FILES) tests/xprop/fbc_xprop_tb.sv \
-	    > $(CHECKS_DIR)/xprop/sim.log 2>&1 || { tail -20 $(CHECKS_DIR)/xprop/sim.log; exit 1; }
-	@grep 'XPROP PASS' $(CHECKS_DIR)/xprop/sim.log || { tail -20 $(CHECKS_DIR)/xprop/sim.log; exit 1; }
+	rm -rf $(XPROP_DIR)
+	@mkdir -p $(XPROP_DIR)
+	yosys -q -l $(XPROP_DIR)/registers.log -p '$(XPROP_FLOPS)' > /dev/null || { tail -20 $(XPROP_DIR)/registers.log; exit 1; }
+	yosys -q -p 'read_slang --dump-ast --disable-instance-caching --ignore-assertions --top fbc $(CHECK_RTL_FILES)' \
+	    > $(XPROP_DIR)/tree.json 2> $(XPROP_DIR)/tree.log || { tail -20 $(XPROP_DIR)/tree.log; exit 1; }
+	python3 scripts/gated_registers.py --netlist $(XPROP_DIR)/fbc.json --tree $(XPROP_DIR)/tree.json \
+	    --scope fbc_xprop_tb.dut --sv $(XPROP_DIR)/fbc_xprop_registers.sv --table $(XPROP_DIR)/registers.txt
+
+	timeout 600 $(SIM_FOUR_STATE) --top fbc_xprop_tb $(CHECK_RTL_FILES) $(XPROP_DIR)/fbc_xprop_registers.sv \
+	    tests/xprop/fbc_xprop_tb.sv > $(XPROP_DIR)/sim.log 2>&1 || { tail -20 $(XPROP_DIR)/sim.log; exit 1; }
+	@grep '^XPROP gated' $(XPROP_DIR)/sim.log || { tail -20 $(XPROP_DIR)/sim.log; exit 1; }
+	@grep 'XPROP PASS' $(XPROP_DIR)/sim.log || { tail -20 $(XPROP_DIR)/sim.log; exit 1; }
+
+# The same check on a copy of the RTL in which two groups' gate enables lack their reset term: the
+# APB shadow words and the collector's counts. It must fail on both. The counts' enable is unknown
+# early in reset, so the simulator clocks them from x and they look reset, and only the check of
+# their gates at the reset's last edge can see it.
+XPROP_BAD_DIR = $(CHECKS_DIR)/xprop-bad
+XPROP_BAD_PATCHES ?= tests/xprop/shadow_words_without_reset.patch tests/xprop/counts_without_reset.patch
+XPROP_BAD_SHADOW = u_apb_regs\.shadow_[a-z_]* is [01xz]* at the end of reset
+XPROP_BAD_COUNTS = clock gate u_collector\.g_entry\[[0-9]*\]\.g_gated\.u_count_gate is [0x] at the edge that ends the reset
+
+.PHONY: check-xprop-bad
+check-xprop-bad:
+	rm -rf $(XPROP_BAD_DIR)
+	mkdir -p $(XPROP_BAD_DIR)
+	cp -r $(CHECK_RTL) $(XPROP_BAD_DIR)/rtl
+	for patch in $(XPROP_BAD_PATCHES); do patch -t -p1 -d $(XPROP_BAD_DIR) < $$patch || exit 1; done
+	@if $(MAKE) --no-print-directory check-xprop CHECK_RTL=$(XPROP_BAD_DIR)/rtl XPROP_DIR=$(XPROP_BAD_DIR)/xprop \
+	    > $(XPROP_BAD_DIR)/check.log 2>&1; then \
+	  echo "check-xprop-bad: FAIL, check-xprop passed on the patched copy"; exit 1; fi
+	@grep 'XPROP FAIL' $(XPROP_BAD_DIR)/xprop/sim.log \
+	    || { echo "check-xprop-bad: FAIL, check-xprop failed before its end"; tail -20 $(XPROP_BAD_DIR)/check.log; exit 1; }
+	@for expected in '$(XPROP_BAD_SHADOW)' '$(XPROP_BAD_COUNTS)'; do \
+	  grep -E -m2 "$$expected" $(XPROP_BAD_DIR)/xprop/sim.log \
+	      || { echo "check-xprop-bad: FAIL, nothing in the log matches $$expected"; exit 1; }; \
+	done
+	@echo "check-xprop-bad: PASS, check-xprop fails on both patched groups"
+
+# Register file clock gate assertion. A copy with u_meta's read gate forced open must fail on it,
+# and an unchanged copy must pass the same bench test without it, both four-state and two-state.
+# u_meta is the only 128-word register file, so the patch picks it by its depth.
+GATE_DIR = $(CHECKS_DIR)/gate-assertion
+GATE_PATCH ?= tests/gates/meta_read_gate_open.patch
+GATE_TEST ?= +test=palette
+GATE_MESSAGE ?= u_meta.read_clock_shut: read clock rose with read_enable and scan_en low
+GATE_ANY_MESSAGE = clock rose with (read|write)_enable and scan_en low
+GATE_RTL_FILES = $(ENTRIES_RTL_FILES) $(wildcard rtl/models/*.sv)
+
+.PHONY: check-gate-assertion
+check-gate-assertion:
+	rm -rf $(GATE_DIR)
+	mkdir -p $(GATE_DIR)/unchanged $(GATE_DIR)/forced
+	cp -r rtl $(GATE_DIR)/unchanged/rtl
+	cp -r rtl $(GATE_DIR)/forced/rtl
+	patch -t -p1 -d $(GATE_DIR)/forced < $(GATE_PATCH)
+
+	@# Runs start in the checkout, since the bench opens tests/cases from its working folder
+	for copy in unchanged forced; do \
+	  ( cd $(GATE_DIR)/$$copy && $(SIM_BENCH_ASSERT_BUILD) $(GATE_RTL_FILES) $(addprefix $(CURDIR)/,$(ENTRIES_BENCH_FILES)) ) \
+	      > $(GATE_DIR)/$$copy/build.log 2>&1 || { tail -20 $(GATE_DIR)/$$copy/build.log; exit 1; }; \
+	  files=$$(for file in $(GATE_RTL_FILES); do echo $(GATE_DIR)/$$copy/$$file; done); \
+	  timeout 600 $(SIM_BENCH_FOUR_STATE) $$files $(ENTRIES_BENCH_FILES) $(GATE_TEST) > $(GATE_DIR)/$$copy/four_state.log 2>&1; \
+	  echo $$? > $(GATE_DIR)/$$copy/four_state.status; \
+	  timeout 600 $(GATE_DIR)/$$copy/obj_dir/Vfbc_tb $(GATE_TEST) > $(GATE_DIR)/$$copy/two_state.log 2>&1; \
+	  echo $$? > $(GATE_DIR)/$$copy/two_state.status; \
+	done
+
+	@failed=0; \
+	for run in four_state two_state; do \
+	  log=$(GATE_DIR)/unchanged/$$run.log; status=$$(cat $(GATE_DIR)/unchanged/$$run.status); \
+	  fired=$$(grep -Ec '$(GATE_ANY_MESSAGE)' $$log); last=$$(grep -v '^- ' $$log | tail -1); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && [ $$fired -eq 0 ]; then \
+	    echo "unchanged, $$run: pass, no gate assertion"; \
+	  else echo "unchanged, $$run: FAIL, exit $$status, $$fired gate assertions, last line: $$last"; failed=1; fi; \
+	  log=$(GATE_DIR)/forced/$$run.log; status=$$(cat $(GATE_DIR)/forced/$$run.status); \
+	  fired=$$(grep -Fc '$(GATE_MESSAGE)' $$log); \
+	  if [ $$status -ne 0 ] && [ $$status -ne 124 ] && [ $$fired -gt 0 ]; then \
+	    echo "forced, $$run: fails as it must, exit $$status: $$(grep -F -m1 '$(GATE_MESSAGE)' $$log)"; \
+	  else echo "forced, $$run: FAIL, exit $$status and $$fired assertions of u_meta's read gate"; failed=1; fi; \
+	done; \
+	[ $$failed -eq 0 ] && echo "check-gate-assertion: PASS" || { echo "check-gate-assertion: FAIL"; exit 1; }
 
 # Gate netlist of the layout, written afresh on every use, since the layout can change
 # under the same name

@@ -1,4 +1,4 @@
-// Four-state reset test of the control outputs, with clocks running and stopped
+// Four-state reset test of the control outputs and gated registers, with clocks running and stopped
 
 `timescale 1ns/1ps
 
@@ -66,6 +66,9 @@ module fbc_xprop_tb;
   always #(APB_HALF_NS) apb_clk = apb_clock_on ? ~apb_clk : 1'b0;
 
   int errors = 0;
+
+  // Gated registers and clock gate latches at each reset's end, generated from the RTL
+  fbc_xprop_registers gated ();
 
   // Handshake outputs, gated by the synchronized resets
   task automatic expect_handshakes_low(string when);
@@ -165,6 +168,8 @@ module fbc_xprop_tb;
       write_beats++;
     end
   end
+
+  int gated_errors;
 
   initial begin
     // Registers start unknown, or this test shows nothing
@@ -266,6 +271,8 @@ module fbc_xprop_tb;
       $error("only %0d cycles were watched", watched_cycles);
       errors++;
     end
+    gated.summarize(gated_errors);
+    errors += gated_errors;
     if (errors == 0) begin
       $display("XPROP PASS after %0d watched cycles and %0d write beats", watched_cycles, write_beats);
     end else begin
