@@ -17,6 +17,7 @@ include scripts/checks.mk
 include scripts/power.mk
 include scripts/enables.mk
 include scripts/duty.mk
+include scripts/activity.mk
 
 # Reference model and bench vectors
 .PHONY: model-test vectors

@@ -49,7 +49,8 @@ set_load 4 [get_ports -filter "direction == output"]
 namespace eval ::so {}
 source $::env(POWER_ACTIVITY)
 
-# Clock tree: buffers, inverters and gates entered on their clock input, from the clock ports down
+# Clock tree: buffers, inverters and gates entered on their clock input, from the clock ports down.
+# Clock gates are walked through but counted as a group of their own.
 set block [ord::get_db_block]
 set tree_level {}
 set tree_role {}
@@ -85,9 +86,7 @@ foreach port {core_clk apb_clk} {
         }
         lappend frontier [list [$output getNet] [expr {$level + 1}]]
       }
-      if {[string match ICG* $master]} {
-        set role gate
-      } elseif {$level == 1} {
+      if {$level == 1} {
         set role root
       } elseif {$macro_sinks > 0} {
         set role "register file leaf"
@@ -135,6 +134,7 @@ set dbu [$block getDbUnitsPerMicron]
 set scene [sta::cmd_scene]
 set registers {}
 set macros {}
+set clock_gates {}
 foreach inst [sta::network_leaf_instances] {
   set db_inst [sta::sta_to_db_inst $inst]
   set name [$db_inst getName]
@@ -159,7 +159,11 @@ foreach inst [sta::network_leaf_instances] {
   set vt [dict get {SL SLVT L LVT R RVT} $flavor]
   set drive ?
   regexp {x(p?[0-9]+(p[0-9]+)?)f?_ASAP7} $cell -> drive
-  if {[dict exists $tree_role $name]} {
+  if {[string match ICG* $cell]} {
+    add groups "clock gates" $area $power
+    add gates [string map {\\ {}} $name] $area $power
+    lappend clock_gates $inst
+  } elseif {[dict exists $tree_role $name]} {
     set role [dict get $tree_role $name]
     add groups "clock $role" $area $power
     add tree_by_level "level [dict get $tree_level $name] $role" $area $power
@@ -205,6 +209,40 @@ foreach inst $macros {
   }
 }
 
+# Clock gates and the clock pins behind them, with the workload's rates relative to the gate's
+# own clock input
+proc pin_activity {inst pin_name} {
+  return [get_property [get_pins -of_objects $inst -filter "lib_pin_name == $pin_name"] activity]
+}
+
+set gate_activity {}
+foreach inst $clock_gates {
+  set clock_rate [lindex [pin_activity $inst CLK] 0]
+  set enable_duty [lindex [pin_activity $inst ENA] 1]
+  set gated_rate [lindex [pin_activity $inst GCLK] 0]
+  set frontier [get_nets -of_objects [get_pins -of_objects $inst -filter "lib_pin_name == GCLK"]]
+  set sink_rates {}
+  while {[llength $frontier] > 0} {
+    set net [lindex $frontier end]
+    set frontier [lrange $frontier 0 end-1]
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      set load_cell [get_cells -of_objects $load]
+      if {[regexp {^(BUF|INV|HB)} [get_property $load_cell ref_name]]} {
+        foreach output [get_pins -of_objects $load_cell -filter "direction == output"] {
+          lappend frontier {*}[get_nets -of_objects $output]
+        }
+      } else {
+        lappend sink_rates [lindex [get_property $load activity] 0]
+      }
+    }
+  }
+  set sink_rates [lsort -real $sink_rates]
+  dict set gate_activity [get_full_name $inst] [list [get_property $inst ref_name] $enable_duty \
+    [expr {$clock_rate > 0 ? $gated_rate / $clock_rate : 0.0}] [llength $sink_rates] \
+    [expr {$clock_rate > 0 && [llength $sink_rates] ? [lindex $sink_rates 0] / $clock_rate : 0.0}] \
+    [expr {$clock_rate > 0 && [llength $sink_rates] ? [lindex $sink_rates end] / $clock_rate : 0.0}]]
+}
+
 # Clock pins of registers and register files
 # Every other pin of these cells is held at its duty with no transitions, so that what the cell
 # still draws is what its clock costs each cycle with the data at rest. This changes the session's
@@ -222,6 +260,14 @@ foreach inst [concat $registers $macros] {
 
 # Every duty is read before the first change. After a change the timer propagates the activity
 # afresh at the next read, which over some 30,000 pins takes far longer than the whole report.
+set core_rate [lindex [get_property [get_ports core_clk] activity] 0]
+set macro_clocks {}
+foreach inst $macros {
+  foreach pin_name {rclk wclk} {
+    set pin [get_pins -of_objects $inst -filter "lib_pin_name == $pin_name"]
+    lappend macro_clocks $inst $pin_name $pin [get_property $pin activity]
+  }
+}
 foreach {pin duty} $held {
   set_power_activity -pins $pin -density 0 -duty $duty
 }
@@ -229,12 +275,32 @@ foreach inst $registers {
   add clock_pins "registers" 0.0 [sta::instance_power $inst $scene]
 }
 foreach inst $macros {
-  add clock_pins "register files" 0.0 [sta::instance_power $inst $scene]
+  set power [sta::instance_power $inst $scene]
+  add clock_pins "register files" 0.0 $power
+  dict set macro_power [get_full_name $inst] both [lindex $power 3]
+}
+
+# Register file clock pins one at a time
+# Each pass stops one of the two clock pins of every register file, and what that takes off the
+# instance is the stopped pin's internal power. The running pin is set back through the same call
+# as the activity file, since its rate is in that call's units and not in those of
+# set_power_activity.
+foreach {stopped running} {wclk rclk rclk wclk} {
+  foreach {inst pin_name pin activity} $macro_clocks {
+    if {$pin_name eq $stopped} {
+      sta::set_power_pin_activity $pin 0 [lindex $activity 1]
+    } else {
+      sta::set_power_pin_activity $pin [lindex $activity 0] [lindex $activity 1]
+    }
+  }
+  foreach inst $macros {
+    dict set macro_power [get_full_name $inst] $running [lindex [sta::instance_power $inst $scene] 3]
+  }
 }
 
 # Report
 print_table "Groups (register clock pins counted with the registers, leaf net switching with the tree)" groups \
-  {"clock root" "clock trunk" "clock leaf" "clock register file leaf" "clock gate" registers combinational \
+  {"clock root" "clock trunk" "clock leaf" "clock register file leaf" "clock gates" registers combinational \
    "register files" physical}
 print_table "Total from Liberty" all
 print_table "Clock pins alone, data held (internal power of the clock pins, and leakage)" clock_pins
@@ -246,8 +312,43 @@ foreach {key row} [array get tree_by_vt] {
   set tree_mw [expr {$tree_mw + [lindex $row 5]}]
 }
 puts ""
-puts [format "Clock network: %.3f mW in tree cells, %.3f mW with the registers' clock pins" \
-  $tree_mw [expr {$tree_mw + $register_clock_mw}]]
+set gates_mw [expr {[info exists groups(clock\ gates)] ? [lindex $groups(clock\ gates) 5] : 0.0}]
+puts [format "Clock network: %.3f mW in tree cells, %.3f mW in clock gates, %.3f mW with the registers' clock pins" \
+  $tree_mw $gates_mw [expr {$tree_mw + $gates_mw + $register_clock_mw}]]
+
+print_table "Clock gates" gates
+
+puts ""
+puts "Clock gates on the workload (rates as a share of the gate's clock input)"
+puts [format "  %-44s %-20s %8s %8s %6s %16s" gate cell "enable" GCLK sinks "sink clock pins"]
+foreach name [lsort -dictionary [dict keys $gate_activity]] {
+  lassign [dict get $gate_activity $name] cell enable_duty gated_share sinks low high
+  puts [format "  %-44s %-20s %7.2f%% %7.2f%% %6d %7.2f%% %7.2f%%" $name $cell [expr {$enable_duty * 100}] \
+    [expr {$gated_share * 100}] $sinks [expr {$low * 100}] [expr {$high * 100}]]
+}
+
+puts ""
+puts "Register file clock pins, data held (mW, rates as a share of core_clk's)"
+puts [format "  %-26s %10s %10s %10s %10s %10s" instance rclk wclk remainder "rclk rate" "wclk rate"]
+set clock_sums {0.0 0.0 0.0}
+foreach inst $macros {
+  set name [get_full_name $inst]
+  set both [expr {[dict get $macro_power $name both] * 1e3}]
+  set read_mw [expr {$both - [dict get $macro_power $name wclk] * 1e3}]
+  set write_mw [expr {$both - [dict get $macro_power $name rclk] * 1e3}]
+  set rest_mw [expr {$both - $read_mw - $write_mw}]
+  set rates {}
+  foreach {macro pin_name pin activity} $macro_clocks {
+    if {$macro eq $inst} {
+      dict set rates $pin_name [expr {[lindex $activity 0] / $core_rate * 100}]
+    }
+  }
+  puts [format "  %-26s %10.3f %10.3f %10.3f %9.2f%% %9.2f%%" $name $read_mw $write_mw $rest_mw \
+    [dict get $rates rclk] [dict get $rates wclk]]
+  lassign $clock_sums read_sum write_sum rest_sum
+  set clock_sums [list [expr {$read_sum + $read_mw}] [expr {$write_sum + $write_mw}] [expr {$rest_sum + $rest_mw}]]
+}
+puts [format "  %-26s %10.3f %10.3f %10.3f" total {*}$clock_sums]
 
 print_table "Clock tree by level and role" tree_by_level
 print_table "Clock tree by threshold voltage" tree_by_vt {LVT RVT SLVT}

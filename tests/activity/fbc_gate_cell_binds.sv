@@ -1,0 +1,32 @@
+// Activity counters on every clock gate cell of the kit
+
+bind ICGx1_ASAP7_75t_L fbc_gate_activity u_activity (.clk(CLK), .enable(ENA), .test_enable(SE), .gated_clk(GCLK));
+bind ICGx2_ASAP7_75t_L fbc_gate_activity u_activity (.clk(CLK), .enable(ENA), .test_enable(SE), .gated_clk(GCLK));
+bind ICGx2p67DC_ASAP7_75t_L fbc_gate_activity u_activity (.clk(CLK), .enable(ENA), .test_enable(SE), .gated_clk(GCLK));
+bind ICGx3_ASAP7_75t_L fbc_gate_activity u_activity (.clk(CLK), .enable(ENA), .test_enable(SE), .gated_clk(GCLK));
+bind ICGx4_ASAP7_75t_L fbc_gate_activity u_activity (.clk(CLK), .enable(ENA), .test_enable(SE), .gated_clk(GCLK));
+bind ICGx4DC_ASAP7_75t_L fbc_gate_activity u_activity (.clk(CLK), .enable(ENA), .test_enable(SE), .gated_clk(GCLK));
+bind ICGx5_ASAP7_75t_L fbc_gate_activity u_activity (.clk(CLK), .enable(ENA), .test_enable(SE), .gated_clk(GCLK));
+bind ICGx5p33DC_ASAP7_75t_L fbc_gate_activity u_activity (.clk(CLK), .enable(ENA), .test_enable(SE), .gated_clk(GCLK));
+bind ICGx6p67DC_ASAP7_75t_L fbc_gate_activity u_activity (.clk(CLK), .enable(ENA), .test_enable(SE), .gated_clk(GCLK));
+bind ICGx8DC_ASAP7_75t_L fbc_gate_activity u_activity (.clk(CLK), .enable(ENA), .test_enable(SE), .gated_clk(GCLK));
+bind ICGx1_ASAP7_75t_R fbc_gate_activity u_activity (.clk(CLK), .enable(ENA), .test_enable(SE), .gated_clk(GCLK));
+bind ICGx2_ASAP7_75t_R fbc_gate_activity u_activity (.clk(CLK), .enable(ENA), .test_enable(SE), .gated_clk(GCLK));
+bind ICGx2p67DC_ASAP7_75t_R fbc_gate_activity u_activity (.clk(CLK), .enable(ENA), .test_enable(SE), .gated_clk(GCLK));
+bind ICGx3_ASAP7_75t_R fbc_gate_activity u_activity (.clk(CLK), .enable(ENA), .test_enable(SE), .gated_clk(GCLK));
+bind ICGx4_ASAP7_75t_R fbc_gate_activity u_activity (.clk(CLK), .enable(ENA), .test_enable(SE), .gated_clk(GCLK));
+bind ICGx4DC_ASAP7_75t_R fbc_gate_activity u_activity (.clk(CLK), .enable(ENA), .test_enable(SE), .gated_clk(GCLK));
+bind ICGx5_ASAP7_75t_R fbc_gate_activity u_activity (.clk(CLK), .enable(ENA), .test_enable(SE), .gated_clk(GCLK));
+bind ICGx5p33DC_ASAP7_75t_R fbc_gate_activity u_activity (.clk(CLK), .enable(ENA), .test_enable(SE), .gated_clk(GCLK));
+bind ICGx6p67DC_ASAP7_75t_R fbc_gate_activity u_activity (.clk(CLK), .enable(ENA), .test_enable(SE), .gated_clk(GCLK));
+bind ICGx8DC_ASAP7_75t_R fbc_gate_activity u_activity (.clk(CLK), .enable(ENA), .test_enable(SE), .gated_clk(GCLK));
+bind ICGx1_ASAP7_75t_SL fbc_gate_activity u_activity (.clk(CLK), .enable(ENA), .test_enable(SE), .gated_clk(GCLK));
+bind ICGx2_ASAP7_75t_SL fbc_gate_activity u_activity (.clk(CLK), .enable(ENA), .test_enable(SE), .gated_clk(GCLK));
+bind ICGx2p67DC_ASAP7_75t_SL fbc_gate_activity u_activity (.clk(CLK), .enable(ENA), .test_enable(SE), .gated_clk(GCLK));
+bind ICGx3_ASAP7_75t_SL fbc_gate_activity u_activity (.clk(CLK), .enable(ENA), .test_enable(SE), .gated_clk(GCLK));
+bind ICGx4_ASAP7_75t_SL fbc_gate_activity u_activity (.clk(CLK), .enable(ENA), .test_enable(SE), .gated_clk(GCLK));
+bind ICGx4DC_ASAP7_75t_SL fbc_gate_activity u_activity (.clk(CLK), .enable(ENA), .test_enable(SE), .gated_clk(GCLK));
+bind ICGx5_ASAP7_75t_SL fbc_gate_activity u_activity (.clk(CLK), .enable(ENA), .test_enable(SE), .gated_clk(GCLK));
+bind ICGx5p33DC_ASAP7_75t_SL fbc_gate_activity u_activity (.clk(CLK), .enable(ENA), .test_enable(SE), .gated_clk(GCLK));
+bind ICGx6p67DC_ASAP7_75t_SL fbc_gate_activity u_activity (.clk(CLK), .enable(ENA), .test_enable(SE), .gated_clk(GCLK));
+bind ICGx8DC_ASAP7_75t_SL fbc_gate_activity u_activity (.clk(CLK), .enable(ENA), .test_enable(SE), .gated_clk(GCLK));
