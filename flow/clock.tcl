@@ -392,11 +392,19 @@ proc clock_tree_nets {} {
 }
 
 # Clock drivers one size up wherever the slew at their loads passes the aim. The tree builder
-# overshoots its own aim on some leaf nets, and the moved gates and register file buffers load
-# the trunk after it has sized it.
-proc size_clock_drivers {aim} {
+# overshoots its own aim on some leaf nets, and the moved gates load the trunk after it has sized
+# it. Clock gates come from synthesis at the smallest size, which cannot drive the buffer below
+# them within the aim, and go up through the kit's gate sizes in the same way, to an aim of their
+# own: a gate's output net is a trunk net, and its via stacks to M6 and back made one 26 ps slower
+# once routed than on the placement estimate.
+proc size_clock_drivers {aim {gates_only 0} {gate_aim ""}} {
+  if {$gate_aim == ""} {
+    set gate_aim $aim
+  }
   set sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
     BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx24_ASAP7_75t_SL}
+  set gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L
+    ICGx5_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
   set resized 0
   foreach net [clock_tree_nets] {
     set driver [net_driver_iterm $net]
@@ -411,7 +419,19 @@ proc size_clock_drivers {aim} {
       }
     }
     set inst [$driver getInst]
-    set index [lsearch $sizes [[$inst getMaster] getName]]
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^ICG} $master_name]} {
+      set index [lsearch $gate_sizes $master_name]
+      if {$worst > $gate_aim && $index >= 0 && $index < [llength $gate_sizes] - 1} {
+        replace_cell [$inst getName] [lindex $gate_sizes [expr {$index + 1}]]
+        incr resized
+      }
+      continue
+    }
+    if {$gates_only} {
+      continue
+    }
+    set index [lsearch $sizes $master_name]
     if {$worst > $aim && $index >= 0 && $index < [llength $sizes] - 1} {
       replace_cell [$inst getName] [lindex $sizes [expr {$index + 1}]]
       incr resized
@@ -633,7 +653,9 @@ proc sink_span {pins} {
 # early subtrees leave the trunk: the leaf buffer of the earliest registers goes one Vt slower, or
 # the buffer above it where the leaf can go no further, and the latest a Vt faster in the same way,
 # as long as the whole subtree stays inside the spread and its clock slew stays under the aim.
-# A Vt swap keeps the cell's footprint and pins, so the routing stays valid.
+# Clock gates count as buffers of the chain, since a gate that drives its registers directly has
+# no buffer of its own to swap. A Vt swap keeps the cell's footprint and pins, so the routing stays
+# valid.
 proc balance_clock_leaves {slew_aim} {
   set block [ord::get_db_block]
   set slower {SL L L R R R}
@@ -646,8 +668,12 @@ proc balance_clock_leaves {slew_aim} {
   dict for {name pins} $groups {
     set chain {}
     set inst [$block findInst $name]
-    while {$inst != "NULL" && [regexp {^BUF} [[$inst getMaster] getName]]} {
-      set input_net [[input_iterm $inst] getNet]
+    while {$inst != "NULL" && [regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} {
+      if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+        set input_net [[$inst findITerm CLK] getNet]
+      } else {
+        set input_net [[input_iterm $inst] getNet]
+      }
       if {[llength [$input_net getBTerms]] > 0} {
         break
       }
@@ -693,7 +719,7 @@ proc balance_clock_leaves {slew_aim} {
         }
         set inst [$block findInst $name]
         set master [[$inst getMaster] getName]
-        if {![regexp {^(BUF[^_]*)_ASAP7_75t_(SL|L|R)$} $master -> base vt]} {
+        if {![regexp {^((?:BUF|ICG)[^_]*)_ASAP7_75t_(SL|L|R)$} $master -> base vt]} {
           dict set stuck $name,$side 1
           continue
         }

@@ -19,22 +19,24 @@ foreach held $register_file_gates {
 detailed_placement
 estimate_parasitics -placement
 
-# Clock gates at the level of the leaf buffers
-# The tree builder hangs the clock gates near the root, so the gated registers come out early.
-# Each gate moves to the net above its nearest leaf buffer whose arrival, plus the delay through
-# the gate and its own subtree, comes closest to that of the leaf.
-set block [ord::get_db_block]
-# The gates are listed first, because a move can remove idle tree buffers that the loop would
-# otherwise still visit.
-set leaves [clock_leaves]
-# The leaves are those of core_clk, so the gates of apb_clk stay where the tree builder hung them.
-set gates {}
-foreach inst [$block getInsts] {
-  if {[regexp {^ICG} [[$inst getMaster] getName]]
-      && [clock_port_of [[$inst findITerm CLK] getNet]] == "core_clk"} {
-    lappend gates $inst
+# Clock gates sized for their loads, ahead of the leveling and the timing repairs
+for {set pass 0} {$pass < 4} {incr pass} {
+  set resized [size_clock_drivers 25 1]
+  puts "Clock tree: $resized clock gates sized up"
+  if {$resized == 0} {
+    break
   }
+  detailed_placement
+  estimate_parasitics -placement
 }
+
+# Register file gates at the level of the leaf buffers
+# Each held gate moves to the net above its nearest leaf buffer whose arrival, plus the delay
+# through the gate, comes closest to that of the leaf. The tree builder balances the register
+# groups' gates and the subtrees behind them with the rest of the tree, and moving those gates as
+# well spread the registers' arrivals over 102 ps, against 48 ps as the builder left them.
+set leaves [clock_leaves]
+set gates [lmap held $register_file_gates {lindex $held 0}]
 foreach inst $gates {
   set clock_pin [$inst findITerm CLK]
   set old_net [$clock_pin getNet]
@@ -75,8 +77,8 @@ estimate_parasitics -placement
 # Clock slew
 # The aim keeps 15 ps of the 50 ps limit in hand for routed wires, which come out slower than the
 # estimate.
-for {set pass 0} {$pass < 3} {incr pass} {
-  set resized [size_clock_drivers 35]
+for {set pass 0} {$pass < 6} {incr pass} {
+  set resized [size_clock_drivers 35 0 25]
   puts "Clock tree: $resized clock drivers sized up"
   if {$resized == 0} {
     break

@@ -25,9 +25,9 @@ global_route -end_incremental
 # of the routed slew on the longest trunk nets and above it on the rest, so the aim here keeps
 # 5 ps of the limit in hand.
 estimate_parasitics -global_routing
-for {set pass 0} {$pass < 3} {incr pass} {
+for {set pass 0} {$pass < 5} {incr pass} {
   global_route -start_incremental
-  set resized [size_clock_drivers 45]
+  set resized [size_clock_drivers 45 0 35]
   puts "Clock tree: $resized clock drivers sized up or split on global routes"
   if {$resized == 0} {
     global_route -end_incremental

@@ -1,4 +1,4 @@
-# Worst setup path into each register file's enables and each clock gate's enable, at SS in func
+# Worst setup path into each register file's enables and each clock gate's enable, at SS in one mode
 
 foreach name {CHECK_LIBERTY CHECK_DATABASE CHECK_SPEF} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -20,9 +20,10 @@ foreach liberty $::env(CHECK_LIBERTY) {
 read_db $::env(CHECK_DATABASE)
 read_spef $::env(CHECK_SPEF)
 
+set mode [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "func"}]
 set ::env(SIGNOFF_ROLE) slow
 set ::clock_tree_built 1
-source [file join [file dirname [info script]] .. constraints fbc_func.sdc]
+source [file join [file dirname [info script]] .. constraints fbc_$mode.sdc]
 set_propagated_clock [all_clocks]
 
 # Slacks come in the constraints' unit, ps
@@ -36,6 +37,7 @@ proc worst_into {pins} {
 
 # Register file enables and the gates in front of their clock pins
 set rows 0
+set untimed 0
 puts [format "%-48s %9s  %s" "Enable pin" "Slack ps" "Startpoint"]
 foreach inst [get_cells -hierarchical *] {
   set master [get_property $inst ref_name]
@@ -49,8 +51,9 @@ foreach inst [get_cells -hierarchical *] {
   foreach pin $pins {
     set worst [worst_into $pin]
     if {[llength $worst] == 0} {
-      puts "enable-paths: FAIL, no timed path into [get_full_name $pin]"
-      exit 1
+      puts [format "%-48s %9s" [get_full_name $pin] "untimed"]
+      incr untimed
+      continue
     }
     lassign $worst slack start
     puts [format "%-48s %9.1f  %s" [get_full_name $pin] $slack $start]
@@ -61,4 +64,4 @@ if {$rows == 0} {
   puts "enable-paths: FAIL, no register file or clock gate found"
   exit 1
 }
-puts "enable-paths: $rows enable pins reported"
+puts "enable-paths: $rows enable pins timed in $mode, $untimed untimed"

@@ -1,12 +1,13 @@
 # Setup slack into the register files' enables and the clock gates' enables, on a sign-off run
 
 ENABLES_SIGNOFF ?= build/signoff/fbc
+ENABLES_MODE ?= func
 
 .PHONY: report-enables
 report-enables:
 	@mkdir -p $(CHECKS_DIR)
 	CHECK_LIBERTY="$(call views_liberty,SS)" CHECK_DATABASE=$(ENABLES_SIGNOFF)/layout/final.odb \
-	  CHECK_SPEF=$(ENABLES_SIGNOFF)/parasitics/SS.spef \
-	  openroad -no_splash -exit scripts/enable_paths.tcl > $(CHECKS_DIR)/enable_paths.log 2>&1; \
+	  CHECK_SPEF=$(ENABLES_SIGNOFF)/parasitics/SS.spef CHECK_MODE=$(ENABLES_MODE) \
+	  openroad -no_splash -exit scripts/enable_paths.tcl > $(CHECKS_DIR)/enable_paths_$(ENABLES_MODE).log 2>&1; \
 	  status=$$?; \
-	  grep -a -v '^\[\|^read\|^source' $(CHECKS_DIR)/enable_paths.log; exit $$status
+	  grep -a -v '^\[\|^read\|^source' $(CHECKS_DIR)/enable_paths_$(ENABLES_MODE).log; exit $$status
