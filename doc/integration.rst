@@ -191,6 +191,22 @@ new APB flops stand in chain 15 and the four new core flops in chain 13, each gr
 its chain's last register. In functional use
 ``scan_en`` and ``test_mode`` are tied low.
 
+Release 2.0
+===========
+
+Release 2.0 gates the clocks of the six register files and of 103 register groups, 121 gates in
+all with the write master's six. Ports, pins, pin order, outline, macro places and the power grid
+are those of release 1.3, and so is the function, the coding restriction included. What changes
+for the SoC:
+
+* Power at TT on the workload is 64.93 mW, from 78.78 mW. The clock gates are ``ICG`` cells of the
+  PDK, each with its test enable on ``scan_en``, so shift clocks every register.
+* The views, timing models, parasitics and reports are new, and so is the netlist. The 16 chains
+  hold the same 6,524 scan flops, stitched anew by location, so scan patterns must be generated
+  from release 2.0's netlist.
+* The ``shift`` constraints of the hand-off hold scan enable at the scan flops (see Standalone
+  constraints).
+
 Release 1.3
 ===========
 
@@ -344,10 +360,13 @@ an input delay. Both are asynchronous, and their paths are bounded by ``set_max_
 port instead.
 
 With the PDK's Liberty as shipped, OpenSTA passes no clock edge through an ICG cell whose SE pin is
-held at 1. In ``shift`` mode, where ``scan_en`` is held high, the scan inputs of 594 registers
-behind the clock gates are then left untimed. Sign-off removes the ``when`` condition from the ICG
-cells' clock arc to time them, and a parent that times ``shift`` mode in OpenSTA must do the same.
-The layout tool's timer, which writes the reports, times them as shipped.
+held at 1. In ``shift`` mode, where ``scan_en`` is held high, the 3,709 registers behind the
+clock gates of release 2.0 would then be left untimed, and the worst hold in shift lies among
+them (24.31 ps at SS read that way, 7.40 ps timed). The hand-off's ``shift`` files therefore hold
+scan enable at the 6,524 scan flops' SE pins instead of at the port, which selects the scan path
+as before, and disable the gates' own checks of their test enable, which sees a static 1 during
+the whole shift. OpenSTA then passes the clock through the gates and gives sign-off's worst
+slacks. The block's own ``shift`` constraints hold the port, as sign-off reads them.
 
 Timing model
 ------------

@@ -19,7 +19,7 @@ HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,fbc.odb fbc.def grade.tcl $(HANDOFF
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_REPORT_CORNERS),reports/timing_$(mode)_$(corner).rpt)) \
   reports/timing_summary.txt)
 
-FLOW_HANDOFF_FILES = flow/handoff_sdc.tcl flow/handoff_check.tcl flow/handoff_resolve.tcl flow/timing_reports.tcl \
+FLOW_HANDOFF_FILES = flow/handoff_sdc.tcl flow/handoff_check.tcl flow/handoff_resolve.tcl flow/shift_enables.tcl flow/timing_reports.tcl \
   $(wildcard constraints/*.sdc constraints/*.tcl)
 $(eval $(call flow_stamp,handoff,views,HANDOFF,Handoff))
 
@@ -69,7 +69,7 @@ $(HANDOFF_WORK)/check_%.log: $(HANDOFF_DIR)/sdc/fbc_%.sdc $(HANDOFF_DIR)/fbc.v \
   $(foreach corner,$(VIEWS_CORNERS),$(HANDOFF_DIR)/fbc_$(corner).spef) flow/handoff_resolve.tcl
 	CHECK_LIBERTY="$(call views_liberty,$(handoff_kit_corner))" CHECK_NETLIST=$(HANDOFF_DIR)/fbc.v \
 	  CHECK_SPEF=$(HANDOFF_DIR)/fbc_$(handoff_corner).spef SIGNOFF_ROLE=$(views_role_$(handoff_corner)) \
-	  CHECK_CONSTRAINTS=$(abspath constraints/fbc_$(handoff_mode).sdc) \
+	  CHECK_CONSTRAINTS=$(abspath constraints/fbc_$(handoff_mode).sdc) CHECK_MODE=$(handoff_mode) \
 	  sta -no_splash -exit flow/handoff_resolve.tcl > $(HANDOFF_WORK)/resolve_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/resolve_$*.log; exit 1; }
 	CHECK_LIBERTY="$(call views_liberty,$(handoff_kit_corner))" CHECK_NETLIST=$(HANDOFF_DIR)/fbc.v \
