@@ -344,7 +344,8 @@ faults, each fixed in the plan.
      - The locked bench's reset runs (``core_reset``, ``apb_reset``) on the RTL and on every
        netlist; ``make check-xprop``, which checks every gated register with a reset known when
        its reset ends, and ``make check-xprop-bad``, where a group without its reset term fails
-     - open
+     - closed, gating_record (bench and gate-level runs), check-xprop on the RTL (44 core and 7
+       APB gated registers with a reset), check-xprop-bad
    * - G2
      - Removing about 3,200 enable multiplexers takes off about 400 um2, so the design places
        about 43% in an outline set at 46%, and a floorplan check held to 46% fails.
@@ -354,7 +355,8 @@ faults, each fixed in the plan.
        area.
      - ``make check-floorplan`` on the placed and routed database, ``make check-floorplan-bad``
        (a die one site wider fails), and sign-off's ``die_area_um2`` goal
-     - open
+     - closed, check-floorplan (44.0% synthesized, 52.5% placed), check-floorplan-bad,
+       gating_record (die area 13,722.6 um2)
    * - G3
      - A mutant that ties a macro gate's enable high or bypasses it survives every bench run,
        since a stopped macro clock changes no output.
@@ -363,11 +365,11 @@ faults, each fixed in the plan.
        and ``scan_en`` are low, so the bench fails on it.
      - Mutants on the new RTL, and ``make check-gate-assertion``, where a gate forced open fails
        the bench on the assertion
-     - open
+     - closed, gating_record (mutants 28 of 30, no survivor on a gate), check-gate-assertion
    * - G4
      - The plan said the kit model holds read data, where the kit has no usable simulation model
        of these macros.
      - Low
      - Read data is held because a gated pin sees no edge, and our own model holds it too.
      - Equivalence of the netlist with the RTL, clock gates as enables
-     - open
+     - closed, gating_record (sign-off equiv and rtl)

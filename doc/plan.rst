@@ -933,20 +933,27 @@ Building the tree
 The tree is built from LVT buffers, without inverters, with a 16x buffer at the root. Only the
 sizing and the balance below change a buffer's Vt. Its slew aim
 of 30 ps is well under the 50 ps limit, because the builder leaves some leaf nets over its aim.
-Three kinds of load are then placed by hand:
+Several kinds of load are then placed or sized by hand:
 
-1. The six clock gates. The tree builder hangs them near the root, and in the first routed run
-   the registers behind them were clocked about 100 ps early (runs/first_route). Each gate is
-   weighed against its nearest leaf buffer, and a leaf buffer is one that drives registers, not
-   one that feeds only clock gates. The gate stays on its own net unless a net on the path above
-   that leaf brings its arrival, plus the delay through the gate and its own subtree, strictly
-   closer to the leaf's. Counting a gate-only buffer as a leaf once sent the write master's W
-   buffer gates to the root net and gave 64.9 ps of skew (runs/skew_trial).
-2. The twelve register-file clock pins (``wclk`` and ``rclk`` of each macro, about 25 fF each).
+1. The register groups' clock gates. Release 2.0 has 121 gates (see Clock gating), and the tree
+   builder balances the subtree behind each gate against the rest of the tree itself. In releases
+   1.x each of the six gates was moved to the net on the path above its nearest leaf buffer that
+   brought its registers' arrival closest to the leaf's. Done for all 109 register gates, that
+   piled up to 13 gates on one leaf net and spread the registers' arrivals over 102 ps at the
+   placement estimate, against 48 ps as the builder left them (runs/clock_gating), so the register
+   groups' gates stay where the builder puts them. Each gate comes from synthesis as the smallest
+   cell, which cannot drive the buffer below it, and is sized up through the kit's gate sizes
+   until the slew at its loads is under 25 ps on the placement estimate and 35 ps on global
+   routes. A gate's output net drives a tree cell, so it is a trunk net on M6 and M7, and its via
+   stacks made one gate 26 ps slower once routed than on the placement estimate. That is why the
+   gates keep a tighter aim than the buffers.
+2. The twelve register-file clock gates (``wclk`` and ``rclk`` of each macro, about 25 fF each).
    They are held off the clock while the tree is built, since the builder would give them a tree
-   of their own, clocked well ahead of the flops. Afterwards each pin gets its own buffer at leaf
-   level, fed from the net that feeds its nearest leaf buffer, because the pins are too heavy for a
-   leaf net.
+   of their own, clocked well ahead of the flops. Each becomes ``ICGx8DC``, the kit's largest gate,
+   placed at its macro pin, which it drives at about 42 ps at SS with about the delay of a leaf
+   buffer. A gate of the smallest size with a ``BUFx16f`` after it put the macro pins 20 ps later
+   than the registers nearby. Each gate then goes to the net on the path above its nearest leaf
+   buffer whose arrival, plus the gate's delay, comes closest to the leaf's arrival.
 3. Tree cells under an M6 strap. Such a cell cannot take its trunk net's via stack straight up
    from its pin, and the router would step aside on M5. These cells move to the nearest free rows
    beside the strap, once after the tree and again after setup and hold repair.
@@ -981,8 +988,10 @@ The drivers that are sized, made SLVT or split on global routes change after the
 balanced the tree, so their subtrees arrive early, and in release 1.0 this left 43.8 ps of skew.
 The tree is therefore balanced again with the final drivers, on global routes and once more on
 extracted wires in the ECO round. Starting from the earliest and the latest registers, the leaf
-buffer, or the buffer above it where the leaf has no Vt left, goes one Vt slower or faster, as
-long as its subtree stays inside the spread and its clock slew under the aim. A Vt swap keeps
+buffer, or the buffer or gate above it where the leaf has no Vt left, goes one Vt slower or
+faster, as long as its subtree stays inside the spread and its clock slew under the aim. A gate
+that clocks its registers directly has no leaf buffer, so gates take part like buffers; with
+them the spread on global routes fell from 74.1 to 19.0 ps in release 2.0 (runs/clock_gating). A Vt swap keeps
 the footprint and pins, so the trunk and its routing stay as they are (runs/skew_rebalance).
 
 Sign-off's electrical check reads the SDC's clock-path limit, but the timer applies a clock-path

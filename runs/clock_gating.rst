@@ -1,0 +1,176 @@
+Clock gating
+============
+
+Release 2.0 gates the clocks of the six register files and of 103 register groups in the RTL (see
+"Clock gating" in the specification). This record follows the change from its first synthesis to
+the layout that was signed off, with the attempts that failed. Each sign-off figure names the
+``signoff run --only`` folder or the whole run that gave it.
+
+First synthesis
+---------------
+
+The enable duty monitor (``make duty``, run rtl-gating) counted every group of 8 registers or more
+that shares a load enable on the workload, 44,809 ``core_clk`` and 4,481 ``apb_clk`` cycles, before
+the change and again after it, with the same table. Synthesis of the gated RTL against the RTL at
+release 1.3 (run rtl-gating, slow corner, ideal clocks):
+
+==========================  ============  ============
+Synthesis                   Release 1.3   Gated RTL
+==========================  ============  ============
+Cells                       33,500        30,533
+Area (um2)                  5,945.1       5,718.0
+Registers                   6,530         6,530
+Clock gates                 6 (+12)       121
+Enable multiplexers         3,115 more    removed
+Estimated period (ps)       643           516
+==========================  ============  ============
+
+The release 1.3 column is release 1.3's RTL with the register files' gates alone (18 gates). The
+121 gates in the netlist equal the 121 ``fbc_clock_gate`` instances, so synthesis inferred none.
+The area came down by 227 um2, against the design review's estimate of about 400 um2. The tightest
+gate enable had +310 ps of setup at synthesis (the W buffer gates, from ``m_axi_wready``), so no
+group was held back for timing. Equivalence of the netlist with the RTL, clock gates compared as
+enables, passed (run rtl-gating), and so did the placed netlist (``make equivalence-placed``).
+
+Placement
+---------
+
+The outline is no longer computed from the synthesized area but fixed in the flow's settings at
+its RTL-freeze size, 148.176 x 92.610 um. ``make check-floorplan`` on the placed gated design::
+
+  Utilization: synthesized 44.0%, placed 52.5% of the 13089.9 um2 core; the outline was set at 46%
+  check-floorplan: 102 passed, 0 failed
+
+``make check-floorplan-bad`` runs the same check on a copy of the placed layout whose die is one
+site wider, and it fails as it must (``FAIL: die 148.392 x 92.610 um, not 148.176 x 92.610``).
+
+Register file gates
+-------------------
+
+A first trial on a netlist with only the twelve register file gates kept the release's buffer at
+each macro pin behind a gate of the smallest size (``ICGx1`` and ``BUFx16f``). The gate's 25 ps
+and the buffer's 35 ps put the macro pins 12 to 25 ps after their nearest leaves, and the
+latest macro pin set the tree's latest arrival. With ``ICGx8DC`` alone at each pin, which drives
+26 fF at about 42 ps at SS by its Liberty, the gates came within 0.2 to 13.6 ps of their leaves.
+
+Layouts of the gated RTL
+------------------------
+
+The first placement with every gate leveled the gates of ``apb_clk`` onto ``core_clk`` leaves,
+since the leveling looked only at the core tree. The APB shadow words' and committed set's gates
+were then clocked by the core clock, and their enables missed the 1 ns bound between the clocks by
+3.4 ns. Only ``core_clk``'s gates are leveled since.
+
+The runs below were each routed, through the ECO round, and judged by sign-off's clocks, slack and
+electrical checks alone (``--only``), but the last, gating_record, which is sign-off's whole run
+with ``--record``. The clock skew target is 40 ps (``check-clock``).
+
+=====================================  ==========  ==========  ==========  ==========
+Figure                                 try-a       try-b       try-c       gating_record
+=====================================  ==========  ==========  ==========  ==========
+Clock skew at SS (ps)                  93.4        47.4        42.6        23.7
+Insertion at SS (ps)                   212.8       209.9       206.6       207.4
+Port skew (ps)                         77.1        21.9        24.3        11.7
+Setup at SS, func (ps)                 +69.9       +71.0       +86.4       +84.2
+Hold at FF (ps)                        +5.3        +5.2        +7.9        +5.0
+Electrical                             fail        pass        pass        pass
+Clock slew, own check (ps)             not run     62.9        46.5        45.9
+=====================================  ==========  ==========  ==========  ==========
+
+try-a
+  Every register group gate was leveled like the release's six. The leveling weighs each gate
+  alone, so up to 13 gates went onto one leaf net, and the palette's registers came out late.
+  Port skew failed (77.1 ps against 50), and a palette gate of the smallest size drove two buffers
+  of its subtree (the second a twin from splitting) at 195 ps at SS.
+
+try-b
+  The tree builder balances the subtree behind a gate against the rest of the tree by itself. A
+  tree built at the same placement without leveling the register groups' gates spread the
+  registers' arrivals over 48 ps on the placement estimate, against 102 ps with them leveled, so
+  only the register file gates are leveled from here on. Gates are sized for their loads before
+  anything else, to the buffers' aim of 35 ps. Electrical passed, but ``check-clock-slew`` found
+  five pins over 50 ps on two gates' output nets (62.9 ps at most). A gate's output net is a trunk
+  net, and its via stacks to M6 and back were not in the placement estimate.
+
+try-c
+  Gates are sized to 25 ps on placement and 35 ps on global routes, in more passes. Clock slew
+  passed at 46.5 ps, and skew came to 42.6 ps. A gate that clocks its registers directly had
+  nothing that the Vt balance could swap, since that balance walked up from a leaf buffer through
+  buffers alone.
+
+gating_record
+  The Vt balance takes gates as well as buffers. On global routes it narrowed the registers'
+  spread from 74.1 to 19.0 ps (the flow's own figure, derates included). The whole sign-off run
+  gave SIGNOFF PASS, with 28 checks, and ``runs/signoff.csv`` was written from it. This is the
+  layout of release 2.0.
+
+Lowering the tree builder's own skew bound from 42 to 25 ps built the same tree, to the cell, at
+the placement of try-b, so that was not taken further.
+
+Timing of the enables
+---------------------
+
+``make report-enables`` lists the worst setup path into every register file enable and every
+gate enable on a sign-off run's layout and parasitics at SS.
+
+On gating_record (``make report-enables``, and ``ENABLES_MODE=shift``)::
+
+  func   u_collector.g_entry[21].g_gated.u_count_gate.u_cell/ENA   106.7  u_collector.candidate_key[15]
+  func   u_collector.g_entry[11].g_gated.u_count_gate.u_cell/ENA   114.4  u_collector.candidate_key[64]
+  func   u_axi_writer.g_w_entry[0].u_gate.u_cell/ENA               116.8  m_axi_wready
+  func   u_stage0.u_read_gate.u_cell/ENA                           278.8  u_axi_writer.g_descriptor[1].entry[2]
+  shift  u_collector.g_entry[15].g_gated.u_count_gate.u_cell/ENA   326.2  core_rst_n
+
+The worst gate enable is the collector's count gate, whose enable comes from the table compare,
+at +106.7 ps in func. The worst register file enable is ``u_stage0``'s read enable, which now
+meets the gate's setup at the gate's clock pin (+278.8 ps); on release 1.3's database, with the
+clock running free, the same enable into the macro's ``ren_in`` had +190.8 ps (run
+eco1_record's sign-off folder, with the same report). The layouts differ, so the two figures are
+not a measure of what the gate costs. In shift the open timer leaves the twelve register file
+enables untimed, because the gates' test enables are held at 1 (see the README's open items);
+sign-off times them.
+
+Power
+-----
+
+Sign-off's power at TT on the workload is 64.93 mW in gating_record, against a goal of 70.9 mW
+and release 1.3's 78.78 mW on the same workload (record eco1_record). ``make power-split`` splits
+sign-off's figure by cell group; both columns add up to sign-off's total to 0.00%. The release
+1.3 column is the same script on that release's sign-off folder.
+
+============================  ============  ============
+At TT (mW)                    release_1.3   gating_record
+============================  ============  ============
+Clock tree cells              3.740         2.322
+Clock gates                   0.003         0.199
+Registers (clock pins)        8.562 (6.729) 5.415 (3.387)
+Combinational                 9.292         9.504
+Register files, Liberty       33.187        23.488
+Register files, fixed         24.000        24.000
+Total                         78.783        64.928
+============================  ============  ============
+
+The register files' clock pins fell from 32.28 mW to 22.58 mW, the 9.70 mW that the enables'
+duty predicted. The registers' clock pins fell by 3.34 mW, against 3.50 mW expected for the 103
+new groups. Sign-off's activity file gives every pin behind a gate its gate's rate, so its power
+sees the gating. ``make check-gated-activity`` ran the locked bench's workload on the routed
+netlist and counted, for each of the 121 gates, the clock edges at its output, the cycles in which
+its enable was high, and the same enable in the RTL run::
+
+  check-gated-activity: PASS, 121 gates, every gated edge count equal to its enabled cycles
+
+for example ``u_meta``'s read gate with 2,625 edges in 44,809 cycles (5.86%), and ``u_index``'s
+with 21,000 (46.87%).
+
+Not done
+--------
+
+- ``check-trunk`` fails on the released layout with 66 short pieces below M6 on gated subtree
+  nets. Taking out the buffer that the tree builder puts right behind each register group gate,
+  with the gate sized up to drive the leaf buffers itself, was tried on the tree alone: 109
+  buffers came out, and the gated registers then arrived about 30 ps before the rest (160.0
+  against 191.1 ps at the earliest, placement estimate), so each gate would also have to move one
+  level down the tree. No layout was routed with it. A trial that gave the gated nets no double
+  spacing on global routes was not clean, because the tree stage had already given it to them.
+- The leveling of the register file gates still weighs each gate alone.
+- The W buffer entries' gates are never enabled on the workload.
