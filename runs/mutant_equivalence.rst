@@ -220,3 +220,22 @@ What was not checked
   reset synchronizers' assertion acts in the step in which the reset falls.
 - Registers start at zero on both sides, as in the earlier proofs.
 - The equivalence tool was not run on this mutant, and no netlist was compared.
+
+Release 2.0
+-----------
+
+Sign-off's draw on the gated RTL (gating_record) leaves two survivors, 28 of 30 and every control
+mutant killed. Survivor 17 is ``idle_busy`` as before. Survivor 11 is ``access_clear``, release
+1.3's survivor 10 at its new line. The packer's two survivors of releases 1.x are gone, because
+the block constants they sat in are now on a gated clock and have no enable left to mutate. Both
+patches were brought to the gated RTL's context and the proofs run again at commit c8e8b8d::
+
+  mutant idle_busy: proved equal                                   (42.1 s)
+  mutant access_clear: proved equal under apb_hold.sv              (14.7 s)
+  mutant access_load: proved equal under apb_hold.sv               (49.7 s)
+  mutant access_clear_zero: FAIL, not proved equal under apb_hold.sv
+  mutant idle_busy_set: FAIL, not proved equal
+
+The two control mutants fail as they must. No mutant of the draw touched a clock gate. The
+register files' gate assertion, which the draw cannot reach in a locked bench, is seen to fail on
+a gate forced open by ``make check-gate-assertion``.
