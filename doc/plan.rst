@@ -941,12 +941,15 @@ Several kinds of load are then placed or sized by hand:
    brought its registers' arrival closest to the leaf's. Done for all 109 register gates, that
    piled up to 13 gates on one leaf net and spread the registers' arrivals over 102 ps at the
    placement estimate, against 48 ps as the builder left them (runs/clock_gating), so the register
-   groups' gates stay where the builder puts them. Each gate comes from synthesis as the smallest
-   cell, which cannot drive the buffer below it, and is sized up through the kit's gate sizes
-   until the slew at its loads is under 25 ps on the placement estimate and 35 ps on global
-   routes. A gate's output net drives a tree cell, so it is a trunk net on M6 and M7, and its via
-   stacks made one gate 26 ps slower once routed than on the placement estimate. That is why the
-   gates keep a tighter aim than the buffers.
+   groups' gates stay about where the builder puts them. The builder puts one buffer right behind
+   each gate, and that buffer's input net is a trunk net between two cells side by side, whose
+   pins the router joins below M6. That buffer is taken out, its loads go to the gate, and the
+   gate, its subtree now a buffer shorter, moves one level down the tree, onto the output of the
+   nearest buffer that its clock net drives. Each gate comes from synthesis as the smallest cell
+   and is sized up through the kit's gate sizes until the slew at its loads is under 25 ps on the
+   placement estimate and 35 ps on global routes. A gate's output net that drives buffers is a
+   trunk net on M6 and M7, and its via stacks made one gate 26 ps slower once routed than on the
+   placement estimate, which is why the gates keep a tighter aim than the buffers.
 2. The twelve register-file clock gates (``wclk`` and ``rclk`` of each macro, about 25 fF each).
    They are held off the clock while the tree is built, since the builder would give them a tree
    of their own, clocked well ahead of the flops. Each becomes ``ICGx8DC``, the kit's largest gate,

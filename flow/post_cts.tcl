@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] clock.tcl]
 # below then moves it like every other gate.
 global register_file_gates
 set block [ord::get_db_block]
+set gates_held [lmap held $register_file_gates {lindex $held 0}]
 set leaves [clock_leaves]
 foreach held $register_file_gates {
   lassign $held gate inst pin old_net
@@ -17,6 +18,71 @@ foreach held $register_file_gates {
   puts "Clock tree: [$inst getName]/$pin on [$gate getName], fed from [$parent getName]"
 }
 detailed_placement
+estimate_parasitics -placement
+
+# Register group gates drive their subtrees' buffers themselves
+# The tree builder puts one buffer right behind each gate, since the gate comes from synthesis at
+# the smallest size. That buffer's input net is a trunk net between two cells side by side, whose
+# pins the router joins below M6. The buffer is taken out, its loads go to the gate, and the gate
+# is then sized for them.
+set collapsed 0
+set lowered 0
+set group_gates {}
+foreach inst [$block getInsts] {
+  if {[regexp {^ICG} [[$inst getMaster] getName]] && [lsearch $gates_held $inst] < 0} {
+    lappend group_gates $inst
+  }
+}
+foreach inst $group_gates {
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set buffer [[lindex $loads 0] getInst]
+  if {![regexp {^BUF} [[$buffer getMaster] getName]]} {
+    continue
+  }
+  set below [[output_iterm $buffer] getNet]
+  foreach iterm [$below getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $gated_net
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $below
+  incr collapsed
+
+  # The subtree is a buffer shorter, so the gate moves one level down, onto the nearest buffer's
+  # output among those that its own clock net drives.
+  set clock_pin [$inst findITerm CLK]
+  lassign [lrange [$clock_pin getAvgXY] 1 2] gate_x gate_y
+  set best NULL
+  foreach iterm [[$clock_pin getNet] getITerms] {
+    set child [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^BUF} [[$child getMaster] getName]]} {
+      continue
+    }
+    lassign [lrange [[output_iterm $child] getAvgXY] 1 2] x y
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$best == "NULL" || $distance < $best_distance} {
+      set best [[output_iterm $child] getNet]
+      set best_distance $distance
+    }
+  }
+  if {$best != "NULL"} {
+    $clock_pin disconnect
+    $clock_pin connect $best
+    incr lowered
+  }
+}
+puts "Clock tree: $collapsed buffers behind register group gates taken out, $lowered gates moved one level down"
 estimate_parasitics -placement
 
 # Clock gates sized for their loads, ahead of the leveling and the timing repairs
