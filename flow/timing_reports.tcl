@@ -70,6 +70,8 @@ if {$mode eq "shift"} {
     "driven by core_rst_n alone while test_mode bypasses the reset synchronizer, and that path is cut to the outputs"
   lappend explained {u_apb_regs.u_core_released_sync.first_stage*/D} \
     "driven by core_rst_n alone while test_mode bypasses the reset synchronizer, bounded by set_max_delay with no hold check"
+  lappend explained {*.u_cell/SE} \
+    "a clock gate's test enable, held at 1 for the whole shift, whose check the shift constraints disable"
 }
 with_output_to_variable listing {check_setup -unconstrained_endpoints -verbose}
 set unexplained {}
