@@ -370,6 +370,36 @@ something is beside this table.
      - no marker in the judged rules
      - 46,190 placed
      - 6,413 cells, 1,319 macros
+   * - `clock_gating`_ (rtl-gating)
+     - the gated RTL, 121 clock gates, at commit c8e8b8d
+     - synthesis
+     - +255.8 (estimate)
+     - n/a
+     - not read
+     - n/a
+     - n/a
+     - 30,533
+     - 5,718.0
+   * - `clock_gating`_ (try-a to try-d)
+     - the gated RTL, four clock tree schemes, commits e26fa42 to 4d3c797
+     - routed through the ECO round; sign-off clocks, slack and electrical, try-d whole
+     - +69.9 to +86.4
+     - 0
+     - +5.0 to +7.9
+     - none left after detailed routing
+     - not run (try-d: no marker in the judged rules)
+     - 44,094 placed (try-d)
+     - 6,271 cells, 1,319 macros (try-d)
+   * - `clock_gating`_ (gating_record)
+     - the gated RTL with the buffer behind each register group gate taken out, commit 8934c71
+     - routed through the ECO round, whole sign-off with ``--record`` (SIGNOFF PASS), own checks
+     - +59.9
+     - 0
+     - +8.2
+     - none left after detailed routing
+     - no marker in the judged rules
+     - 44,026 placed
+     - 6,306 cells, 1,319 macros
 
 Records of work that was not a run of the flow: `power_split`_ (where release 1.1's power goes),
 `trunk_pieces`_ (the trunk pieces below M6 and the
@@ -401,3 +431,4 @@ check's tolerances), `handoff_views`_ (the hand-off set and its SDC) and `mutant
 .. _mutant_equivalence: mutant_equivalence.rst
 .. _eco1: eco1.rst
 .. _release_1.3: release_1.3.rst
+.. _clock_gating: clock_gating.rst

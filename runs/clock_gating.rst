@@ -62,20 +62,22 @@ were then clocked by the core clock, and their enables missed the 1 ns bound bet
 3.4 ns. Only ``core_clk``'s gates are leveled since.
 
 The runs below were each routed, through the ECO round, and judged by sign-off's clocks, slack and
-electrical checks alone (``--only``), but the last, gating_record, which is sign-off's whole run
-with ``--record``. The clock skew target is 40 ps (``check-clock``).
+electrical checks alone (``--only``), but the last two, try-d and gating_record, which are sign-off's
+whole run with ``--record``. The clock skew target is 40 ps (``check-clock``).
 
-=====================================  ==========  ==========  ==========  ==========
-Figure                                 try-a       try-b       try-c       gating_record
-=====================================  ==========  ==========  ==========  ==========
-Clock skew at SS (ps)                  93.4        47.4        42.6        23.7
-Insertion at SS (ps)                   212.8       209.9       206.6       207.4
-Port skew (ps)                         77.1        21.9        24.3        11.7
-Setup at SS, func (ps)                 +69.9       +71.0       +86.4       +84.2
-Hold at FF (ps)                        +5.3        +5.2        +7.9        +5.0
-Electrical                             fail        pass        pass        pass
-Clock slew, own check (ps)             not run     62.9        46.5        45.9
-=====================================  ==========  ==========  ==========  ==========
+===============================  ========  ========  ========  ========  =============
+Figure                           try-a     try-b     try-c     try-d     gating_record
+===============================  ========  ========  ========  ========  =============
+Clock skew at SS (ps)            93.4      47.4      42.6      23.7      25.9
+Insertion at SS (ps)             212.8     209.9     206.6     207.4     204.0
+Port skew (ps)                   77.1      21.9      24.3      11.7      16.7
+Setup at SS, func (ps)           +69.9     +71.0     +86.4     +84.2     +59.9
+Hold at FF (ps)                  +5.3      +5.2      +7.9      +5.0      +8.2
+Electrical                       fail      pass      pass      pass      pass
+Clock slew, own check (ps)       not run   62.9      46.5      45.9      45.7
+Trunk pieces below M6            not run   not run   not run   66        13
+Power at TT (mW)                 not run   not run   not run   64.93     65.41
+===============================  ========  ========  ========  ========  =============
 
 try-a
   Every register group gate was leveled like the release's six. The leveling weighs each gate
@@ -98,11 +100,29 @@ try-c
   nothing that the Vt balance could swap, since that balance walked up from a leaf buffer through
   buffers alone.
 
-gating_record
+try-d
   The Vt balance takes gates as well as buffers. On global routes it narrowed the registers'
   spread from 74.1 to 19.0 ps (the flow's own figure, derates included). The whole sign-off run
-  gave SIGNOFF PASS, with 28 checks, and ``runs/signoff.csv`` was written from it. This is the
-  layout of release 2.0.
+  gave SIGNOFF PASS with 28 checks, but ``check-trunk`` found 66 short pieces of trunk nets below
+  M6, all on nets behind register group gates. The tree builder puts a buffer right behind each
+  gate, so the gate's output net joins two cells side by side, and the router joins such pins
+  below M6. Routing the trunk alone first and moving the cells at its pieces got no lower than 76
+  pieces in nine rounds.
+
+gating_record
+  The buffer right behind each register group gate is taken out, its loads go to the gate, and
+  the gate moves one level down the tree, onto the output of the nearest buffer that its clock net
+  drives, since its subtree is now a buffer shorter. On the tree alone, taking the buffers out
+  without the move brought the gated registers about 30 ps early (160.0 against 191.1 ps at the
+  earliest, placement estimate), and with the move the registers spread from 181.2 to 224.8 ps,
+  against 186.5 to 232.2 ps before. 109 buffers came out and 80 gates moved; the others drive
+  registers from a leaf net already. The trunk fell from 280 to 178 nets, and routed alone in up
+  to 16 rounds it came to 13 pieces at best. The whole sign-off run gave SIGNOFF PASS with 28
+  checks, and ``runs/signoff.csv`` was written from it. ``check-trunk`` still fails on 13 pieces of
+  0.09 to 0.38 um on M4 and M5, six on nets behind gates and seven on the ungated tree, one of
+  them a via stack from M5 that stands on no pin of its net. This is the layout of release 2.0. Setup
+  came down from +84.2 to +59.9 ps, inside the +50 ps target, and the worst data slew at SS rose
+  from 71.2 to 73.8 ps against 76 ps.
 
 Lowering the tree builder's own skew bound from 42 to 25 ps built the same tree, to the cell, at
 the placement of try-b, so that was not taken further.
@@ -115,44 +135,45 @@ gate enable on a sign-off run's layout and parasitics at SS.
 
 On gating_record (``make report-enables``, and ``ENABLES_MODE=shift``)::
 
-  func   u_collector.g_entry[21].g_gated.u_count_gate.u_cell/ENA   106.7  u_collector.candidate_key[15]
-  func   u_collector.g_entry[11].g_gated.u_count_gate.u_cell/ENA   114.4  u_collector.candidate_key[64]
-  func   u_axi_writer.g_w_entry[0].u_gate.u_cell/ENA               116.8  m_axi_wready
-  func   u_stage0.u_read_gate.u_cell/ENA                           278.8  u_axi_writer.g_descriptor[1].entry[2]
-  shift  u_collector.g_entry[15].g_gated.u_count_gate.u_cell/ENA   326.2  core_rst_n
+  func   u_collector.g_entry[3].g_gated.u_count_gate.u_cell/ENA    73.4  u_collector.candidate_key[15]
+  func   u_collector.g_entry[11].g_gated.u_count_gate.u_cell/ENA   76.8  u_collector.candidate_key[65]
+  func   u_axi_writer.g_w_entry[0].u_gate.u_cell/ENA               77.3  m_axi_wready
+  func   u_raw0.u_write_gate.u_cell/ENA                           262.5  u_input.c0_valid
+  shift  u_apb_regs.g_word[0].u_gate.u_cell/ENA                   380.3  apb_rst_n
 
 The worst gate enable is the collector's count gate, whose enable comes from the table compare,
-at +106.7 ps in func. The worst register file enable is ``u_stage0``'s read enable, which now
-meets the gate's setup at the gate's clock pin (+278.8 ps); on release 1.3's database, with the
-clock running free, the same enable into the macro's ``ren_in`` had +190.8 ps (run
-eco1_record's sign-off folder, with the same report). The layouts differ, so the two figures are
-not a measure of what the gate costs. In shift the open timer leaves the twelve register file
-enables untimed, because the gates' test enables are held at 1 (see the README's open items);
-sign-off times them.
+at +73.4 ps in func (+106.7 ps in try-d). The worst register file enable is ``u_raw0``'s write
+enable, which now meets the gate's setup at the gate's clock pin (+262.5 ps); on release 1.3's
+database, with the clock running free, the worst register file enable was ``u_stage0``'s
+``ren_in`` at +190.8 ps (the same report on release 1.3's sign-off folder). The layouts differ, so
+the two figures are not a measure of what a gate costs. In shift the open timer leaves the twelve
+register file enables untimed, because the gates' test enables are held at 1 (see the README's
+open items); sign-off times them.
 
 Power
 -----
 
-Sign-off's power at TT on the workload is 64.93 mW in gating_record, against a goal of 70.9 mW
+Sign-off's power at TT on the workload is 65.41 mW in gating_record (64.93 mW in try-d), against a goal of 70.9 mW
 and release 1.3's 78.78 mW on the same workload (record eco1_record). ``make power-split`` splits
 sign-off's figure by cell group; both columns add up to sign-off's total to 0.00%. The release
 1.3 column is the same script on that release's sign-off folder.
 
-============================  ============  ============
-At TT (mW)                    release_1.3   gating_record
-============================  ============  ============
-Clock tree cells              3.740         2.322
-Clock gates                   0.003         0.199
-Registers (clock pins)        8.562 (6.729) 5.415 (3.387)
-Combinational                 9.292         9.504
-Register files, Liberty       33.187        23.488
-Register files, fixed         24.000        24.000
-Total                         78.783        64.928
-============================  ============  ============
+============================  =============  =============  =============
+At TT (mW)                    release_1.3    try-d          gating_record
+============================  =============  =============  =============
+Clock tree cells              3.740          2.322          2.740
+Clock gates                   0.003          0.199          0.240
+Registers (clock pins)        8.562 (6.729)  5.415 (3.387)  5.458 (3.411)
+Combinational                 9.292          9.504          9.486
+Register files, Liberty       33.187         23.488         23.485
+Register files, fixed         24.000         24.000         24.000
+Total                         78.783         64.928         65.409
+============================  =============  =============  =============
 
 The register files' clock pins fell from 32.28 mW to 22.58 mW, the 9.70 mW that the enables'
-duty predicted. The registers' clock pins fell by 3.34 mW, against 3.50 mW expected for the 103
-new groups. Sign-off's activity file gives every pin behind a gate its gate's rate, so its power
+duty predicted. The registers' clock pins fell by 3.32 mW, against 3.50 mW expected for the 103
+new groups. The tree of gating_record draws 0.42 mW more than try-d's, since each gate now drives
+its leaf buffers itself and the gates are larger. Sign-off's activity file gives every pin behind a gate its gate's rate, so its power
 sees the gating. ``make check-gated-activity`` ran the locked bench's workload on the routed
 netlist and counted, for each of the 121 gates, the clock edges at its output, the cycles in which
 its enable was high, and the same enable in the RTL run::
@@ -165,12 +186,7 @@ with 21,000 (46.87%).
 Not done
 --------
 
-- ``check-trunk`` fails on the released layout with 66 short pieces below M6 on gated subtree
-  nets. Taking out the buffer that the tree builder puts right behind each register group gate,
-  with the gate sized up to drive the leaf buffers itself, was tried on the tree alone: 109
-  buffers came out, and the gated registers then arrived about 30 ps before the rest (160.0
-  against 191.1 ps at the earliest, placement estimate), so each gate would also have to move one
-  level down the tree. No layout was routed with it. A trial that gave the gated nets no double
-  spacing on global routes was not clean, because the tree stage had already given it to them.
+- ``check-trunk`` fails on the released layout with 13 pieces below M6. No ECO round was written
+  for them, and the trunk's own rounds moved among 13 and 29 pieces from the fifth round on.
 - The leveling of the register file gates still weighs each gate alone.
 - The W buffer entries' gates are never enabled on the workload.
