@@ -130,6 +130,19 @@ the placement of try-b, so that was not taken further.
 Timing of the enables
 ---------------------
 
+At placement, with ideal clocks and the placement estimate of the wires (the placed database of
+gating_record read by the layout tool), all 121 gate enables are timed and the worst five are::
+
+  PLACED    267.4  u_axi_writer.g_w_entry[0].u_gate.u_cell/ENA
+  PLACED    282.7  u_axi_writer.g_w_entry[1].u_gate.u_cell/ENA
+  PLACED    291.4  u_collector.g_entry[13].g_gated.u_count_gate.u_cell/ENA
+  PLACED    341.4  u_packer.u_done_gate.u_cell/ENA
+  PLACED    343.8  u_collector.g_entry[1].g_gated.u_count_gate.u_cell/ENA
+
+and the worst register file gate is ``u_raw1``'s write gate at +347.4 ps. Once the tree is built
+a gate's clock pin arrives ahead of its registers, and the repairs on global routes give slack
+back for power, so the routed figures below are 80 to 200 ps lower.
+
 ``make report-enables`` lists the worst setup path into every register file enable and every
 gate enable on a sign-off run's layout and parasitics at SS.
 
