@@ -141,7 +141,7 @@ gating_record read by the layout tool), all 121 gate enables are timed and the w
 
 and the worst register file gate is ``u_raw1``'s write gate at +347.4 ps. Once the tree is built
 a gate's clock pin arrives ahead of its registers, and the repairs on global routes give slack
-back for power, so the routed figures below are 80 to 200 ps lower.
+back for power, so the routed figures below are 80 to 220 ps lower.
 
 ``make report-enables`` lists the worst setup path into every register file enable and every
 gate enable on a sign-off run's layout and parasitics at SS.
