@@ -400,6 +400,17 @@ something is beside this table.
      - no marker in the judged rules
      - 44,026 placed
      - 6,306 cells, 1,319 macros
+   * - `release_2.0`_
+     - gating_record's flow at commit f7110ba; fresh clone, empty build folder, ``make release``
+     - whole sign-off under the release bars (SIGNOFF PASS), own checks (``check-trunk`` and
+       ``check-handoff`` fail), ``check-handoff``
+     - +59.9
+     - 0
+     - +8.2
+     - none left after detailed routing
+     - no marker in the judged rules
+     - 44,026 placed
+     - 6,306 cells, 1,319 macros
 
 Records of work that was not a run of the flow: `power_split`_ (where release 1.1's power goes),
 `trunk_pieces`_ (the trunk pieces below M6 and the
@@ -432,3 +443,4 @@ check's tolerances), `handoff_views`_ (the hand-off set and its SDC) and `mutant
 .. _eco1: eco1.rst
 .. _release_1.3: release_1.3.rst
 .. _clock_gating: clock_gating.rst
+.. _release_2.0: release_2.0.rst
