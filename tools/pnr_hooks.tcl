@@ -34,3 +34,16 @@ proc router_violations {} {
   }
   lindex $counts end
 }
+
+# A try that the caller keeps or takes back, wiring and all
+proc trial_begin {} {
+  begin_trial
+}
+
+proc trial_end {keep} {
+  if {$keep} {
+    end_trial -keep
+  } else {
+    end_trial -undo
+  }
+}
