@@ -11,8 +11,9 @@ source [file join [file dirname [info script]] grade.tcl]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# Mean clock arrival for the port budgets
+# Mean clock arrival for the port budgets, and the rule that names their reference register
 source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] port_reference.tcl]
 
 # Crossings between core_clk and apb_clk
 # The two clocks are asynchronous and every crossing ends in a synchronizer, or in a word that a

@@ -14,7 +14,7 @@ set_case_analysis 0 [get_ports test_mode]
 source [file join [file dirname [info script]] fbc_common.tcl]
 
 # core_clk ports
-set core_outside [at_mean_arrival core_clk]
+set core_outside [at_reference_register core_clk]
 
 # Pixel stream
 set pixel_inputs [get_ports -filter "direction == input" s_axis_*]
@@ -40,7 +40,7 @@ set_output_delay {*}$core_outside -max 500 $return_outputs
 set_output_delay {*}$core_outside -min 0 $return_outputs
 
 # apb_clk ports
-set apb_outside [at_mean_arrival apb_clk]
+set apb_outside [at_reference_register apb_clk]
 
 # Registers
 set apb_inputs [get_ports -filter "direction == input" apb_p*]

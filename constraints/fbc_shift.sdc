@@ -17,7 +17,7 @@ source [file join [file dirname [info script]] fbc_common.tcl]
 set shift_budget [expr {0.4 * $shift_period}]
 
 # core_clk ports and chains 0 to 14
-set core_outside [at_mean_arrival core_clk]
+set core_outside [at_reference_register core_clk]
 set core_inputs [get_ports -filter "direction == input" {s_axis_* m_axi_* rr_in_*}]
 set core_outputs [get_ports -filter "direction == output" {s_axis_* m_axi_* rr_out_*}]
 for {set chain 0} {$chain < 15} {incr chain} {
@@ -30,7 +30,7 @@ set_output_delay {*}$core_outside -max $shift_budget $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
 # apb_clk ports and chain 15
-set apb_outside [at_mean_arrival apb_clk]
+set apb_outside [at_reference_register apb_clk]
 set apb_inputs [get_ports -filter "direction == input" {apb_p* scan_in[15]}]
 set apb_outputs [get_ports -filter "direction == output" {apb_p* scan_out[15]}]
 set_input_delay {*}$apb_outside -max $shift_budget $apb_inputs

@@ -330,16 +330,40 @@ The block's own constraints source sign-off's helper for the mean clock arrival 
 script, which reads the names of the Liberty files in use. A parent's timer has neither, so each
 mode's constraints are handed over as the timer resolved them on the routed block, one file for
 each mode and corner. They differ between corners because the aging derate applies at SS only,
-and because the register nearest the mean clock arrival is chosen at each corner. Each file
+and because the port budgets' reference register is chosen at each corner. Each file
 holds the clocks, set as propagated, the case analysis of the mode, the uncertainty, the grade's
 derates (those of the register files included), the slew limits, the drivers and loads of the
 block's own ports, the port delays and the exceptions. Times are in ps and loads in fF.
 
-Port delays are given against a register's clock pin (``-reference_pin``), the one whose clock
-arrival lies nearest the clock's mean arrival at its registers at that corner, so the budgets
-count from the mean clock arrival as the interface specification defines them. For example,
-``fbc_func_ss.sdc`` of release 1.2 times the ``core_clk`` ports from
-``u_palette_encoder.palette_value[7][22]$_DFFE_PP_/CLK``.
+Port delays are given against a register's clock pin (``-reference_pin``). The block's own
+constraints name that register by one written rule (``constraints/port_reference.tcl``), which
+every timer that reads them applies alike, sign-off's included:
+
+- the sinks are the clock pins of the edge-triggered registers that the clock reaches on its
+  rising edge; the register files and the clock gates are left out, as they are no sinks of the
+  tree;
+- a sink's arrival is the mean of its early and late arrival of the rising edge, and the clock's
+  mean arrival is the mean over all sinks;
+- the candidates are the sinks whose arrival lies within 0.5 ps of the least distance from that
+  mean, and the reference is the candidate whose full pin name sorts first.
+
+The budgets therefore count from within half a picosecond of the mean clock arrival, as the
+interface specification defines them, and sign-off restates each budget against the mean from
+the reference register's own arrival. The tie-break by name is what makes the pick stable. Within
+a few thousandths of a picosecond of the mean lie several registers whose late arrivals differ by
+more than a picosecond, and a rule that takes the single nearest one, as sign-off's helper does,
+lets those thousandths choose. They did in release 2.0: sign-off reads the layout database, in
+which the register files are macros and no sinks, while the session that resolves the hand-off
+files reads the netlist, where the helper counted the six register-file clock pins as sinks. The
+mean moved by 0.001 ps, the hand-off file named ``u_palette_encoder.palette_value[142]`` where
+sign-off took ``u_packer.meta_write_data[35]``, whose late arrivals at SS differ by 1.2 ps, and
+the functional SS read-back missed sign-off's setup slack by 1.22 ps (runs/release_2.0). With the
+rule, both sessions count the same 6,269 sinks of ``core_clk`` on that layout and name the same
+register among 1,019 candidates at SS, ``u_apb_regs.axi_error_flag``, whatever the thousandths
+(runs/release_2.0.1). A register whose distance falls within a thousandth of a picosecond of the
+window's edge could still be counted by one session and not the other; that changes the pick only
+if it is also the first candidate by name.
+
 The resolved files carry no comments. The reason for each exception stands in the block's own
 constraints. The drivers and loads are those that the interface specification assumes for the
 block alone, so a parent that times the block's netlist in place drops the ``set_driving_cell``
@@ -352,10 +376,7 @@ setup and hold slack of the block's own constraints, read by OpenSTA on the same
 because the layout tool's timer placed a port's reference pin up to 1.4 ps apart from OpenSTA's,
 which once moved a read-back slack by 1.17 ps (runs/release_1.2).
 ``make check-handoff`` compares the files at SS and FF with a sign-off run instead, on
-sign-off's own parasitics. Since the hand-off parasitics became sign-off's own extraction, both
-timers pick the same reference register; on closure_record_1.2's layout the files gave sign-off's
-worst slacks to within 0.63 ps (hold at SS in func), where they had differed by 1.02 ps with the
-layout tool's extraction (runs/release_1.2). OpenSTA's ``check_setup`` lists ``core_rst_n`` and ``apb_rst_n`` without
+sign-off's own parasitics, which the hand-off parasitics equal line for line but for their date. OpenSTA's ``check_setup`` lists ``core_rst_n`` and ``apb_rst_n`` without
 an input delay. Both are asynchronous, and their paths are bounded by ``set_max_delay`` from the
 port instead.
 

@@ -4,8 +4,8 @@ set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set output $::env(HANDOFF_SDC)
 
-# Hand-off netlist with this corner's libraries and parasitics, in the open timer, so that the mean
-# clock arrival picks the same reference register as the read-back does
+# Hand-off netlist with this corner's libraries and parasitics, in the open timer, where the
+# constraints' rule names the port budgets' reference register from the same arrivals as sign-off
 foreach liberty $::env(HANDOFF_LIBERTY) {
   read_liberty $liberty
 }

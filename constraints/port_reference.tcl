@@ -1,0 +1,56 @@
+# Reference register of the port budgets, by one rule in every timer that reads these constraints
+#
+# The budgets count from the mean clock arrival at the registers (interface specification, Port
+# timing). The helper's at_mean_arrival names the register nearest that mean, but within a
+# picosecond of the mean lie hundreds of registers whose mean arrivals differ by thousandths of a
+# picosecond, so two sessions that count one more or one fewer sink pick different registers,
+# whose late arrivals can differ by more than a picosecond. The rule here:
+#   - sinks: the clock pins of the edge-triggered registers that the clock reaches on its rising
+#     edge, the register files and clock gates left out (they are no sinks of the tree);
+#   - a sink's arrival is the mean of its early and late arrival of the rising edge;
+#   - the mean is taken over all sinks, and a sink's distance is how far its arrival lies from it;
+#   - candidates are the sinks within the window below of the nearest one's distance;
+#   - the reference is the candidate whose full pin name sorts first.
+# Before the clock tree is built the budgets count from the clock's edge, as the helper gives.
+
+# The window is half a picosecond: far wider than the thousandths by which sessions differ, far
+# narrower than the tolerance with which sign-off restates a budget against the mean. It is a
+# global, since flow hooks source these constraints inside a procedure.
+set ::reference_window 0.5
+
+proc at_reference_register {clock} {
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    return [list -clock $clock]
+  }
+  set_propagated_clock [all_clocks]
+  set names {}
+  set times {}
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match fakeregfile* $cell] || [string match ICG* $cell]} {
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {$early eq "" || $late eq "" || ![string is double $early] || ![string is double $late]} {
+      continue
+    }
+    lappend names [get_full_name $pin]
+    lappend times [expr {($early + $late) / 2.0}]
+  }
+  if {[llength $names] == 0} {
+    error "at_reference_register: $clock reaches no register on its rising edge"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set nearest [tcl::mathfunc::min {*}[lmap time $times { expr {abs($time - $mean)} }]]
+  set candidates {}
+  foreach name $names time $times {
+    if {abs($time - $mean) <= $nearest + $::reference_window} {
+      lappend candidates $name
+    }
+  }
+  set chosen [lindex [lsort $candidates] 0]
+  puts [format "at_reference_register: %s, %d sinks, mean %.4f, %d candidates, reference %s" \
+    $clock [llength $names] $mean [llength $candidates] $chosen]
+  return [list -clock $clock -reference_pin [get_pins $chosen]]
+}
