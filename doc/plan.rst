@@ -917,9 +917,16 @@ the layer on which the step runs. The nearest such track is at most half a pitch
 below. The router takes the one on the other side when the nearer one is in use, so a step is at
 most one pitch long. To keep the nearer track free, the trunk is routed before the signal nets:
 the router first routes the trunk nets alone, the trunk check judges them, and the tree cells at
-any piece that it finds are moved or mirrored before the trunk is routed alone again. The trunk's
-wires are then held as fixed shapes, with blockages for its double spacing and the pads'
-end-of-line rules, while the router takes the rest (runs/trunk_first). A piece that passes a track of the layer above runs along its own track
+any piece that it finds are moved or mirrored before the nets at the pieces are routed alone again.
+Since release 2.0.1 a round routes again only the failing nets, the trunk nets that hold the
+layer above within 0.2 um of a piece, and the nets of the cells that moved; the other trunk nets
+keep their wires, a round that leaves more pieces than it found is taken back, and a mirror that
+would put a trunk pin under an M5 strap pair becomes a slide along the row. What the rounds leave
+is routed again one net at a time with a widening reach. The trunk's wires are then held as fixed
+shapes, with blockages for its double spacing and the pads' end-of-line rules, while the router
+takes the rest (runs/trunk_first). The ECO round on the routed block mends any piece left in the
+same way, with signal nets on the layer above taken up first and routed after the trunk net, and
+keeps a try only if it leaves fewer pieces and no router violation (runs/trunk_release_2.0.1). A piece that passes a track of the layer above runs along its own track
 beyond a place where the stack could have gone up, so it counts as a wire. The check reads the
 tracks from the DEF: M3 every 0.036 um from 0.009 um, M4 and M5 every 0.048 um from 0.012 um, and
 M6 every 0.064 um from 0.016 um. For example, a stack whose V3 lands at x = 56.133 um has M5

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] clock.tcl]
 source [file join [file dirname [info script]] trunk_route.tcl]
 set platform $::env(PLATFORM_DIR)
+set_thread_count $::env(NUM_CORES)
 
 # Both corners, setup at the slow one and hold at the fast one
 define_corners slow fast
@@ -55,5 +56,15 @@ if {$setup_slack < $setup_margin || $hold_slack < 0 || $limit_faults > 0 || $rou
   puts [format "ECO: setup %.1f ps, hold %.1f ps, %d slew and load violations, %d router violations after" \
     $setup_slack $hold_slack $limit_faults $router_faults]
 }
+
+# Trunk pieces below M6 that routing left, mended by routing their nets again alone
+set trunk_left [mend_trunk_pieces [list -droute_end_iter 64 -verbose 0] 3 1]
+if {$trunk_left > 0} {
+  puts "ECO: $trunk_left trunk pieces below M6 remain"
+}
+extract_for_timing {*}$extract_args
+puts [format "ECO: setup %.1f ps, hold %.1f ps, %d slew and load violations, %d router violations, %d trunk pieces at the end" \
+  [sta::worst_slack -max] [sta::worst_slack -min] \
+  [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] [router_violations] $trunk_left]
 
 write_db $::env(ECO_OUTPUT)

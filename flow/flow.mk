@@ -164,7 +164,7 @@ views: $(VIEWS_DIR)/fbc.gds $(VIEWS_DIR)/fbc.lef $(VIEWS_DIR)/fbc.v $(VIEWS_DIR)
 # report and GDS the flow then writes as for the base variant
 flow_setting = $(shell $(FLOW_MAKE) print-$(1) | sed -n 's/^$(1): //p')
 
-FLOW_ECO_FILES = flow/eco.tcl flow/clock.tcl flow/trunk_route.tcl flow/query.tcl $(PNR_HOOKS)
+FLOW_ECO_FILES = flow/eco.tcl flow/clock.tcl flow/trunk_route.tcl flow/query.tcl scripts/check_trunk.py $(PNR_HOOKS)
 $(eval $(call flow_stamp,eco,final,ECO,ECO))
 
 $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_STAMPS)/eco.sha256
@@ -175,6 +175,8 @@ $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_STAMPS)/eco.sha2
 	  DONT_USE_CELLS="$(call flow_setting,DONT_USE_CELLS)" FILL_CELLS="$(call flow_setting,FILL_CELLS)" \
 	  HOLD_BUFFER_PERCENT="$(call flow_setting,HOLD_BUFFER_PERCENT)" \
 	  SETUP_SLACK_MARGIN="$(call flow_setting,ECO_SETUP_SLACK_MARGIN)" \
+	  NUM_CORES="$(call flow_setting,NUM_CORES)" RESULTS_DIR=$(@D) TECH_LEF="$(call flow_setting,TECH_LEF)" \
+	  TRUNK_CHECK_LEFS="$(call flow_setting,TRUNK_CHECK_LEFS)" \
 	  $(PNR_RUN) flow/eco.tcl > $(FLOW_WORK)/eco.log 2>&1 || { tail -20 $(FLOW_WORK)/eco.log; exit 1; }
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	mv $@.part $@
