@@ -165,6 +165,13 @@ check-trunk:
 	@test -f $(CHECK_ROUTED_DEF) || { echo "check-trunk: FAIL, no routed database at $(CHECK_ROUTED_DEF)"; exit 1; }
 	python3 scripts/check_trunk.py $(CHECK_ROUTED_DEF) $(CHECK_LEFS) --clocks $(CHECK_CLOCKS)
 
+# What stands on the layer above each trunk piece below M6: a diagnosis for the trunk records,
+# whose exit status is the trunk check's
+.PHONY: trunk-pieces
+trunk-pieces:
+	@test -f $(CHECK_ROUTED_DEF) || { echo "trunk-pieces: no routed database at $(CHECK_ROUTED_DEF)"; exit 1; }
+	python3 scripts/trunk_pieces.py $(CHECK_ROUTED_DEF) $(CHECK_LEFS) --clocks $(CHECK_CLOCKS)
+
 # Figures and constraints of the sign-off run
 check-clock:
 	python3 scripts/check_clock.py $(CHECK_SIGNOFF)/report.json
