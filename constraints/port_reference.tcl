@@ -18,6 +18,10 @@
 # global, since flow hooks source these constraints inside a procedure.
 set ::reference_window 0.5
 
+proc finite_time {value} {
+  expr {[string is double -strict $value] && ![regexp -nocase {inf|nan} $value] && abs($value) < 1e20}
+}
+
 proc at_reference_register {clock} {
   if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
     return [list -clock $clock]
@@ -30,9 +34,12 @@ proc at_reference_register {clock} {
     if {[string match fakeregfile* $cell] || [string match ICG* $cell]} {
       continue
     }
+    # A pin that the clock does not reach has no finite arrival and is no sink: in shift, a timer
+    # that passes no edge through a gate whose test enable is held at 1 leaves the gated
+    # registers so, as the helper does.
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
-    if {$early eq "" || $late eq "" || ![string is double $early] || ![string is double $late]} {
+    if {![finite_time $early] || ![finite_time $late]} {
       continue
     }
     lappend names [get_full_name $pin]
