@@ -138,3 +138,40 @@ $(HANDOFF_WORK)/signoff_%.log: $(HANDOFF_DIR)/sdc/fbc_%.sdc $(HANDOFF_DIR)/fbc.v
 .PHONY: check-handoff
 check-handoff: $(foreach pair,$(HANDOFF_SIGNOFF_PAIRS),$(HANDOFF_WORK)/signoff_$(pair).log)
 	@echo "check-handoff: PASS"
+
+# The hand-off check on the old pick: the functional SS file resolved from a copy of the
+# constraints in which sign-off's helper, which takes the single register nearest the mean, stands
+# in for the written rule, and read against the same sign-off run as check-handoff. The hand-off
+# session counts the six register-file clock pins among the helper's sinks where sign-off does
+# not, so the two may name different registers; in release 2.0 that put the read-back 1.22 ps from
+# sign-off. The target reports the picks and the read-back, and fails only if the copy can't be
+# resolved or read.
+HANDOFF_OLD_PICK := build/checks/handoff-old-pick
+
+.PHONY: handoff-old-pick
+handoff-old-pick: $(HANDOFF_DIR)/fbc.v $(VIEWS_DIR)/fbc_ss.lib
+	@rm -rf $(HANDOFF_OLD_PICK)
+	@mkdir -p $(HANDOFF_OLD_PICK)/constraints
+	cp constraints/*.sdc constraints/*.tcl $(HANDOFF_OLD_PICK)/constraints/
+	sed -i 's/\[at_reference_register /[at_mean_arrival /' $(HANDOFF_OLD_PICK)/constraints/fbc_func.sdc
+	@grep -q 'at_mean_arrival core_clk' $(HANDOFF_OLD_PICK)/constraints/fbc_func.sdc \
+	  || { echo "handoff-old-pick: the copy still names the rule"; exit 1; }
+	HANDOFF_MODE=func HANDOFF_CORNER=ss SIGNOFF_ROLE=slow HANDOFF_NETLIST=$(VIEWS_DIR)/fbc.v \
+	  HANDOFF_LIBERTY="$(call views_liberty,SS)" HANDOFF_SPEF=$(VIEWS_DIR)/fbc_ss.spef \
+	  HANDOFF_CONSTRAINTS=$(abspath $(HANDOFF_OLD_PICK)/constraints/fbc_func.sdc) \
+	  HANDOFF_SDC=$(HANDOFF_OLD_PICK)/fbc_func_ss.sdc \
+	  sta -no_splash -exit flow/handoff_sdc.tcl > $(HANDOFF_OLD_PICK)/sdc.log 2>&1 \
+	  || { tail -20 $(HANDOFF_OLD_PICK)/sdc.log; exit 1; }
+	@figures=$$(python3 -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
+	  print(*(round(figures[f"{side}_slack_func_SS_ns"] * 1000, 4) for side in ("setup", "hold")))' \
+	  $(HANDOFF_SIGNOFF)/report.json) && test -f $(HANDOFF_SIGNOFF)/parasitics/SS.spef \
+	  || { echo "handoff-old-pick: $(HANDOFF_SIGNOFF) has no SS slack of func or no parasitics"; exit 1; }; \
+	CHECK_LIBERTY="$(call views_liberty,SS)" CHECK_NETLIST=$(HANDOFF_DIR)/fbc.v \
+	  CHECK_SPEF=$(HANDOFF_SIGNOFF)/parasitics/SS.spef CHECK_SDC=$(HANDOFF_OLD_PICK)/fbc_func_ss.sdc \
+	  CHECK_SETUP=$${figures% *} CHECK_HOLD=$${figures#* } \
+	  sta -no_splash -exit flow/handoff_check.tcl > $(HANDOFF_OLD_PICK)/check.log 2>&1; \
+	  grep -q '^handoff-check: \(ok\|FAIL\)' $(HANDOFF_OLD_PICK)/check.log \
+	  || { tail -20 $(HANDOFF_OLD_PICK)/check.log; exit 1; }
+	@echo "old pick: $$(grep -o 'reference_pin \[get_pins {[^}]*}\]' $(HANDOFF_OLD_PICK)/fbc_func_ss.sdc | sort -u | tr '\n' ' ')"
+	@echo "rule:     $$(grep -o 'reference_pin \[get_pins {[^}]*}\]' $(HANDOFF_DIR)/sdc/fbc_func_ss.sdc | sort -u | tr '\n' ' ')"
+	@grep '^handoff-check: \(ok\|FAIL\)' $(HANDOFF_OLD_PICK)/check.log | sed 's/^handoff-check:/func_ss with the old pick against sign-off:/'
