@@ -412,6 +412,20 @@ something is beside this table.
      - 44,026 placed
      - 6,306 cells, 1,319 macros
 
+   * - `trunk_release_2.0.1`_ (trunk-a, trunk_record)
+     - release 2.0's RTL, outline and grid; trunk rounds that route again only the nets at the
+       pieces, trunk ECO round, the written reference rule in the constraints, commits 1373a8a
+       and later
+     - routed through the ECO round (0 trunk pieces), whole sign-off with ``--record`` (SIGNOFF
+       PASS), own checks and ``check-handoff`` (all pass)
+     - +67.4
+     - 0
+     - +7.8
+     - none left after detailed routing
+     - no marker in the judged rules
+     - 44,266 placed
+     - 6,351 cells, 1,319 macros
+
 Records of work that was not a run of the flow: `power_split`_ (where release 1.1's power goes),
 `trunk_pieces`_ (the trunk pieces below M6 and the
 check's tolerances), `handoff_views`_ (the hand-off set and its SDC) and `mutant_equivalence`_
@@ -444,3 +458,5 @@ check's tolerances), `handoff_views`_ (the hand-off set and its SDC) and `mutant
 .. _release_1.3: release_1.3.rst
 .. _clock_gating: clock_gating.rst
 .. _release_2.0: release_2.0.rst
+.. _trunk_release_2.0.1: trunk_release_2.0.1.rst
+.. _release_2.0.1: release_2.0.1.rst
