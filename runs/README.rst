@@ -426,6 +426,19 @@ something is beside this table.
      - 44,266 placed
      - 6,351 cells, 1,319 macros
 
+   * - `release_2.0.1`_
+     - trunk_record's flow at commit 6ef5d6b; fresh clone beside the project's checkout, empty
+       build folder, ``make release``
+     - whole sign-off under the release bars with the lock check (SIGNOFF PASS), own checks,
+       ``check-handoff`` (all pass)
+     - +67.4
+     - 0
+     - +7.8
+     - none left after detailed routing
+     - no marker in the judged rules
+     - 44,266 placed
+     - 6,351 cells, 1,319 macros
+
 Records of work that was not a run of the flow: `power_split`_ (where release 1.1's power goes),
 `trunk_pieces`_ (the trunk pieces below M6 and the
 check's tolerances), `handoff_views`_ (the hand-off set and its SDC) and `mutant_equivalence`_

@@ -122,3 +122,43 @@ The lock check ran and passed in the project's own checkout. The own checks all 
 The figures are in the README's targets table. The worst functional setup path at SS is a
 register path, and in shift the worst is the 1 ns bound on ``core_rst_n`` through the test-mode
 reset bypass (+162.1 ps; +292.8 ps was the worst in shift in release 2.0).
+
+Release build
+-------------
+
+The tree at commit 6ef5d6b was cloned beside the project's checkout, its build folder a link to
+an empty folder, and ``make release`` was run there (SIGNOFF_JOBS 8, the flow at four threads). It
+synthesized the RTL, built the layout through its ECO round, the views, the hand-off set and the
+layout picture, ran the whole sign-off under the release bars, then every own check and
+``check-handoff``. It took 42 minutes (2,542 s) and exited 0.
+
+The routed DEF came out byte for byte as in trunk-a and trunk_record (sha256
+d31662f1cecbc37b...), and the layout picture equal to the committed one. The trunk stage and the
+ECO round logged the same lines as in trunk_record (1 piece after the rounds, 0 after the ECO's
+first try). Sign-off gave SIGNOFF PASS under the release bars, now with the lock check, which
+compared the clone with the locked files::
+
+  PASS  lock         3 of 3 items passed, 1 s
+  PASS  slack        42 of 42 items passed, 710 s
+  PASS  electrical   13 of 13 items passed, 709 s
+  PASS  power        4 of 4 items passed, 713 s
+  PASS  clocks       16 of 16 items passed, 1182 s
+  PASS  goals        6 of 6 items passed, 0 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS fbc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every own check passed as in trunk_record (``check-trunk: PASS``, ``check-clock-slew: PASS, 0 of
+7964 clock network pins over 50 ps at SS, worst u_index.u_write_gate.u_cell/GCLK 45.9 ps``), and
+``check-handoff`` passed in all four pairs with the same figures to 0.01 ps. The pending list's
+``tool:`` row has nothing failing under it, as sign-off notes, because its timer does not apply
+the clock-path limit; ``check-clock-slew`` stands in.
+
+CI (``.ci/run`` with an empty HOME, in a clean clone of 6ef5d6b) passed 9 of 9 steps in 558 s.
+
+Not run
+-------
+
+- Sign-off's DRC ran on 36 of the die's 150 windows, as in every release.
+- The mutant proofs (``make mutant-proofs``, ``make mutant-proofs-apb``) are not part of ``make
+  release``; the RTL is release 2.0's, on which they ran (runs/mutant_equivalence).
+- ``make handoff-old-pick`` ran on trunk_record's build, not in the release build.
