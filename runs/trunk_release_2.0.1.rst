@@ -241,7 +241,9 @@ The ECO's lines (``build/flow/eco.log``)::
 What was not done
 -----------------
 
-The last piece of the routing stage was not read on its layout, since the ECO removed it; why no
-round moved its cell is not known. The attempts outside the flow judged the trunk alone, not
+The signal nets were routed with one trunk piece still standing, so detailed routing did not
+start from a clean trunk as planned; the ECO round removed the piece afterwards, and setup was
++57.7 ps in the ECO's own extraction before it. The last piece of the routing stage was not read
+on its layout, since the ECO removed it; why no round moved its cell is not known. The attempts outside the flow judged the trunk alone, not
 timing. The window of ``make trunk-pieces`` is 3 um along the layer above and 0.3 um across; a
 blocking shape outside it would not be listed.
