@@ -35,19 +35,23 @@ PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 signoff-bench:
 	signoff run signoff/fbc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-bench
 
+# Both speed grades judge the placed layout with their own constraints
 signoff-early: $(PLACED_DEF)
-	signoff run signoff/fbc.toml --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out build/signoff/ci-early
+	signoff run signoff/fbc.toml --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out build/signoff/ci-early; one=$$?; \
+	  signoff run signoff/fbc_1100.toml --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out build/signoff/ci-early-1100; \
+	  exit $$(( one || $$? ))
 
 # The own checks run whatever the verdict, and either failing fails the target. A release run
 # adds the release bars, under which nothing may be open.
 SIGNOFF_ARGS ?=
 
-# The routed block is judged under the release configuration, the own checks run on it whatever
-# the verdict, and the hand-off check on its views.
+# The routed block is judged by both speed grades' configurations, one run after the other, the
+# own checks run on it whatever the verdicts, and the hand-off check on its views for both grades.
 signoff: eco views handoff picture
-	signoff run signoff/fbc.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS); verdict=$$?; \
+	signoff run signoff/fbc.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS); slower=$$?; \
+	  signoff run signoff/fbc_1100.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS); faster=$$?; \
 	  $(MAKE) --no-print-directory -k checks check-handoff; checks=$$?; \
-	  exit $$(( verdict || checks ))
+	  exit $$(( slower || faster || checks ))
 
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release

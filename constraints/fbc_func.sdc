@@ -1,7 +1,9 @@
 # Functional mode of fbc, in ps and fF
 
 # Clocks
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+# The core period is the speed grade's, 1000 or 909 ps, which each grade's sign-off configuration
+# and the layout flow set.
+create_clock -name core_clk -period $::env(CORE_PERIOD) [get_ports core_clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 
 # Test inputs
@@ -52,7 +54,7 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # Test ports
 # The stitched chains leave a path from scan_in to the first flop and from the last flop to
-# scan_out in this mode too. They take 40% of their chain's clock period, as in shift.
+# scan_out in this mode too. They take 400 ps, 40% of the 1000 ps period and more than 40% of 909 ps.
 set core_test_inputs {}
 set core_test_outputs {}
 for {set chain 0} {$chain < 15} {incr chain} {

@@ -11,6 +11,8 @@ export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/fbc.v
 export SDC_FILE ?= $(FLOW_DIR)/fbc_flow.sdc
 export FUNCTIONAL_SDC = $(PROJECT_DIR)/constraints/fbc_func.sdc
 export CONSTRAINTS_FILE = $(SDC_FILE)
+# The one layout serves both speed grades and is built for the faster one's core period, in ps.
+export CORE_PERIOD = 909
 export NUM_CORES = 4
 
 # Libraries: LVT first, so that flops and clock buffers are LVT

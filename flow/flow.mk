@@ -6,6 +6,10 @@ FLOW_WORK := $(abspath build/flow)
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/fbc/base
 FLOW_STAMPS := $(FLOW_WORK)/stamps
 FLOW_NETLIST ?= build/synth/fbc.v
+
+# The core period that the layout is built for, which synthesis and the ECO round take too
+LAYOUT_CORE_PERIOD := $(shell awk '$$1 == "export" && $$2 == "CORE_PERIOD" { print $$4 }' flow/config.mk)
+$(if $(LAYOUT_CORE_PERIOD),,$(error flow/config.mk sets no CORE_PERIOD))
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
   WORK_HOME=$(FLOW_WORK) SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) $(FLOW_TOOL_ARGS)
 
@@ -142,7 +146,7 @@ $(VIEWS_DIR)/fbc_%.lib: $(HANDOFF_RESULTS)/6_final.odb $(VIEWS_DIR)/fbc.spef $(V
 	cp $(VIEWS_DIR)/fbc.spef $(VIEWS_DIR)/fbc_$*.spef
 	PLATFORM_DIR=$(VIEWS_KIT) VIEW_CORNER=$* VIEW_DIR=$(abspath $(@D)) VIEW_DATABASE=$< \
 	  VIEW_LIBERTY="$(call views_liberty,$(shell echo $* | tr a-z A-Z))" \
-	  VIEW_SDC=$(abspath $(VIEWS_DIR)/model_sdc/fbc_func.sdc) SIGNOFF_ROLE=$(views_role_$*) \
+	  VIEW_SDC=$(abspath $(VIEWS_DIR)/model_sdc/fbc_func.sdc) SIGNOFF_ROLE=$(views_role_$*) CORE_PERIOD=$(LAYOUT_CORE_PERIOD) \
 	  $(PNR_RUN) flow/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -20 $(@D)/views_$*.log; exit 1; }
 
 $(VIEWS_DIR)/fbc.lef $(VIEWS_DIR)/fbc.v $(VIEWS_DIR)/fbc_pins.txt: $(VIEWS_DIR)/fbc_ss.lib
@@ -172,6 +176,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_STAMPS)/eco.sha2
 	PLATFORM_DIR=$(VIEWS_KIT) ECO_DATABASE=$< ECO_OUTPUT=$@.part \
 	  ECO_SLOW_LIBERTY="$(call views_liberty,SS)" ECO_FAST_LIBERTY="$(call views_liberty,FF)" \
 	  CONSTRAINTS_FILE=$(abspath flow/fbc_flow.sdc) FUNCTIONAL_SDC=$(abspath constraints/fbc_func.sdc) \
+	  CORE_PERIOD=$(LAYOUT_CORE_PERIOD) \
 	  DONT_USE_CELLS="$(call flow_setting,DONT_USE_CELLS)" FILL_CELLS="$(call flow_setting,FILL_CELLS)" \
 	  HOLD_BUFFER_PERCENT="$(call flow_setting,HOLD_BUFFER_PERCENT)" \
 	  SETUP_SLACK_MARGIN="$(call flow_setting,ECO_SETUP_SLACK_MARGIN)" \

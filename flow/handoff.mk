@@ -6,17 +6,24 @@ HANDOFF_MODES := func shift
 HANDOFF_REPORT_CORNERS := ss ff
 HANDOFF_SIGNOFF ?= build/signoff/fbc
 
-# Mode and corner of a stem such as func_ss
-handoff_mode = $(firstword $(subst _, ,$*))
-handoff_corner = $(lastword $(subst _, ,$*))
-handoff_kit_corner = $(shell echo $(handoff_corner) | tr a-z A-Z)
+HANDOFF_SIGNOFF_1100 ?= build/signoff/fbc_1100
 
-HANDOFF_PAIRS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEWS_CORNERS),$(mode)_$(corner)))
+# Grade, mode and corner of a stem such as func_ss (1.0 GHz) or 1100_func_ss (1.1 GHz)
+handoff_words = $(subst _, ,$*)
+handoff_fast = $(filter 1100,$(handoff_words))
+handoff_mode = $(filter $(HANDOFF_MODES),$(handoff_words))
+handoff_corner = $(lastword $(handoff_words))
+handoff_kit_corner = $(shell echo $(handoff_corner) | tr a-z A-Z)
+handoff_period = $(if $(handoff_fast),909,1000)
+handoff_signoff = $(if $(handoff_fast),$(HANDOFF_SIGNOFF_1100),$(HANDOFF_SIGNOFF))
+
+HANDOFF_PAIRS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEWS_CORNERS),$(mode)_$(corner) 1100_$(mode)_$(corner)))
 HANDOFF_VIEWS := fbc.gds fbc.lef fbc.v fbc_pins.txt $(foreach corner,$(VIEWS_CORNERS),fbc_$(corner).lib)
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,fbc.odb fbc.def grade.tcl $(HANDOFF_VIEWS) \
   $(foreach corner,$(VIEWS_CORNERS),fbc_$(corner).spef) \
   $(foreach pair,$(HANDOFF_PAIRS),sdc/fbc_$(pair).sdc) \
-  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_REPORT_CORNERS),reports/timing_$(mode)_$(corner).rpt)) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_REPORT_CORNERS), \
+    reports/timing_$(mode)_$(corner).rpt reports/timing_1100_$(mode)_$(corner).rpt)) \
   reports/timing_summary.txt)
 
 FLOW_HANDOFF_FILES = flow/handoff_sdc.tcl flow/handoff_check.tcl flow/handoff_resolve.tcl flow/shift_enables.tcl flow/timing_reports.tcl \
@@ -53,7 +60,7 @@ $(HANDOFF_DIR)/sdc/fbc_%.sdc: $(VIEWS_DIR)/fbc.v $(foreach corner,$(VIEWS_CORNER
   $(FLOW_STAMPS)/handoff.sha256
 	@mkdir -p $(@D) $(HANDOFF_WORK)
 	HANDOFF_MODE=$(handoff_mode) HANDOFF_CORNER=$(handoff_corner) SIGNOFF_ROLE=$(views_role_$(handoff_corner)) \
-	  HANDOFF_NETLIST=$< HANDOFF_LIBERTY="$(call views_liberty,$(handoff_kit_corner))" \
+	  CORE_PERIOD=$(handoff_period) HANDOFF_NETLIST=$< HANDOFF_LIBERTY="$(call views_liberty,$(handoff_kit_corner))" \
 	  HANDOFF_SPEF=$(VIEWS_DIR)/fbc_$(handoff_corner).spef \
 	  HANDOFF_CONSTRAINTS=$(abspath constraints/fbc_$(handoff_mode).sdc) HANDOFF_SDC=$@.part \
 	  sta -no_splash -exit flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
@@ -70,6 +77,7 @@ $(HANDOFF_WORK)/check_%.log: $(HANDOFF_DIR)/sdc/fbc_%.sdc $(HANDOFF_DIR)/fbc.v \
 	CHECK_LIBERTY="$(call views_liberty,$(handoff_kit_corner))" CHECK_NETLIST=$(HANDOFF_DIR)/fbc.v \
 	  CHECK_SPEF=$(HANDOFF_DIR)/fbc_$(handoff_corner).spef SIGNOFF_ROLE=$(views_role_$(handoff_corner)) \
 	  CHECK_CONSTRAINTS=$(abspath constraints/fbc_$(handoff_mode).sdc) CHECK_MODE=$(handoff_mode) \
+	  CORE_PERIOD=$(handoff_period) \
 	  sta -no_splash -exit flow/handoff_resolve.tcl > $(HANDOFF_WORK)/resolve_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/resolve_$*.log; exit 1; }
 	CHECK_LIBERTY="$(call views_liberty,$(handoff_kit_corner))" CHECK_NETLIST=$(HANDOFF_DIR)/fbc.v \
@@ -94,7 +102,7 @@ $(HANDOFF_DIR)/reports/timing_%.rpt: $(HANDOFF_DIR)/sdc/fbc_%.sdc $(HANDOFF_RESU
 	mv $@.part $@
 
 HANDOFF_REPORTS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_REPORT_CORNERS), \
-  $(HANDOFF_DIR)/reports/timing_$(mode)_$(corner).rpt))
+  $(HANDOFF_DIR)/reports/timing_$(mode)_$(corner).rpt $(HANDOFF_DIR)/reports/timing_1100_$(mode)_$(corner).rpt))
 
 $(HANDOFF_DIR)/reports/timing_summary.txt: $(HANDOFF_REPORTS)
 	{ printf '%-6s %-6s %-6s %10s %12s %10s\n' mode corner check "worst (ps)" "TNS (ps)" violating; \
@@ -112,9 +120,9 @@ handoff: $(HANDOFF_RESULTS)/6_final.odb
 
 handoff-files: $(HANDOFF_FILES) $(foreach pair,$(HANDOFF_PAIRS),$(HANDOFF_WORK)/check_$(pair).log)
 
-# The hand-off constraints against a sign-off run: each mode at the slow and fast corner, on
-# sign-off's own parasitics of that corner, to within 1 ps of its worst setup and hold slack
-HANDOFF_SIGNOFF_PAIRS := $(foreach mode,$(HANDOFF_MODES),$(mode)_ss $(mode)_ff)
+# The hand-off constraints against a sign-off run of their grade: each mode at the slow and fast
+# corner, on sign-off's own parasitics of that corner, to within 1 ps of its worst setup and hold slack
+HANDOFF_SIGNOFF_PAIRS := $(foreach mode,$(HANDOFF_MODES),$(mode)_ss $(mode)_ff 1100_$(mode)_ss 1100_$(mode)_ff)
 
 .PHONY: handoff-always
 handoff-always:
@@ -123,11 +131,11 @@ $(HANDOFF_WORK)/signoff_%.log: $(HANDOFF_DIR)/sdc/fbc_%.sdc $(HANDOFF_DIR)/fbc.v
 	@mkdir -p $(@D)
 	@figures=$$(python3 -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
 	  print(*(round(figures[f"{side}_slack_{sys.argv[2]}_{sys.argv[3]}_ns"] * 1000, 4) for side in ("setup", "hold")))' \
-	  $(HANDOFF_SIGNOFF)/report.json $(handoff_mode) $(handoff_kit_corner)) \
-	  && test -f $(HANDOFF_SIGNOFF)/parasitics/$(handoff_kit_corner).spef \
-	  || { echo "check-handoff: FAIL, $(HANDOFF_SIGNOFF) has no $(handoff_kit_corner) slack of $(handoff_mode) or no parasitics"; exit 1; }; \
+	  $(handoff_signoff)/report.json $(handoff_mode) $(handoff_kit_corner)) \
+	  && test -f $(handoff_signoff)/parasitics/$(handoff_kit_corner).spef \
+	  || { echo "check-handoff: FAIL, $(handoff_signoff) has no $(handoff_kit_corner) slack of $(handoff_mode) or no parasitics"; exit 1; }; \
 	CHECK_LIBERTY="$(call views_liberty,$(handoff_kit_corner))" CHECK_NETLIST=$(HANDOFF_DIR)/fbc.v \
-	  CHECK_SPEF=$(HANDOFF_SIGNOFF)/parasitics/$(handoff_kit_corner).spef CHECK_SDC=$< \
+	  CHECK_SPEF=$(handoff_signoff)/parasitics/$(handoff_kit_corner).spef CHECK_SDC=$< \
 	  CHECK_SETUP=$${figures% *} CHECK_HOLD=$${figures#* } \
 	  sta -no_splash -exit flow/handoff_check.tcl > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
 	@awk '/^handoff-check: libraries read/ { own = 1; next } own && /^Warning/ { print; found = 1 } \
@@ -156,7 +164,7 @@ handoff-old-pick: $(HANDOFF_DIR)/fbc.v $(VIEWS_DIR)/fbc_ss.lib
 	sed -i 's/\[at_reference_register /[at_mean_arrival /' $(HANDOFF_OLD_PICK)/constraints/fbc_func.sdc
 	@grep -q 'at_mean_arrival core_clk' $(HANDOFF_OLD_PICK)/constraints/fbc_func.sdc \
 	  || { echo "handoff-old-pick: the copy still names the rule"; exit 1; }
-	HANDOFF_MODE=func HANDOFF_CORNER=ss SIGNOFF_ROLE=slow HANDOFF_NETLIST=$(VIEWS_DIR)/fbc.v \
+	HANDOFF_MODE=func HANDOFF_CORNER=ss SIGNOFF_ROLE=slow CORE_PERIOD=1000 HANDOFF_NETLIST=$(VIEWS_DIR)/fbc.v \
 	  HANDOFF_LIBERTY="$(call views_liberty,SS)" HANDOFF_SPEF=$(VIEWS_DIR)/fbc_ss.spef \
 	  HANDOFF_CONSTRAINTS=$(abspath $(HANDOFF_OLD_PICK)/constraints/fbc_func.sdc) \
 	  HANDOFF_SDC=$(HANDOFF_OLD_PICK)/fbc_func_ss.sdc \

@@ -182,7 +182,7 @@ check-clock:
 check-clock-slew:
 	@mkdir -p $(CHECKS_DIR)
 	CHECK_LIBERTY="$(call views_liberty,SS)" CHECK_DATABASE=$(CHECK_SIGNOFF)/layout/final.odb \
-	  CHECK_SPEF=$(CHECK_SIGNOFF)/parasitics/SS.spef CHECK_CLOCK_SLEW_PS=50 \
+	  CHECK_SPEF=$(CHECK_SIGNOFF)/parasitics/SS.spef CHECK_CLOCK_SLEW_PS=50 CORE_PERIOD=$(LAYOUT_CORE_PERIOD) \
 	  openroad -no_splash -exit scripts/check_clock_slew.tcl > $(CHECKS_DIR)/clock_slew.log 2>&1; \
 	  status=$$?; grep -a '^  over\|^check-clock-slew' $(CHECKS_DIR)/clock_slew.log || tail -5 $(CHECKS_DIR)/clock_slew.log; exit $$status
 

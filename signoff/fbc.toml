@@ -1,67 +1,20 @@
-# Sign-off configuration of the fbc level
-include = ["signoff/fbc.limits.toml", "signoff/fbc_crossings.toml"]
-design = "design.json"
-patience = 3
+# Sign-off configuration of the fbc level at 1.0 GHz
+include = ["signoff/fbc.limits.toml", "signoff/fbc_crossings.toml", "signoff/fbc_block.toml"]
 
-# The layout to judge: the routed block after its ECO round, or another with -D results=... stage=...
-[vars]
-results = "build/flow/results/asap7/fbc/eco"
-stage = "6_final"
-
-[files]
-synth = "build/synth/fbc.v"
-def = "$results/$stage.def"
-gds = "$results/6_final.gds"
-
+# The constraints take the grade's core period in ps
 [[mode]]
 name = "func"
 sdc = ["constraints/fbc_func.sdc"]
+vars = { CORE_PERIOD = "1000" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/fbc_shift.sdc"]
+vars = { CORE_PERIOD = "1000" }
 
-# Register files: the kit ships LEF and Liberty only, so the simulation models are our own
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["rtl/models/fakeregfile_64x64.sv"]
-
-[[macro]]
-name = "fakeregfile_32x46"
-model = ["rtl/models/fakeregfile_32x46.sv"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["rtl/models/fakeregfile_128x64.sv"]
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the 16 chains are stitched after global placement"
-
+# The workload at the grade's period
 [power]
-workload = "test=workload"
-
-# Ports that the write master ties or ignores
-[[allow]]
-what = "constant_output"
-names = ["m_axi_awid", "m_axi_awsize", "m_axi_awburst", "m_axi_awcache", "m_axi_awprot"]
-reason = "AXI fields that this master holds constant: one ID, 16-byte beats, INCR bursts, normal non-cacheable bufferable, unprivileged data; they stay ports for the fabric"
-
-[[allow]]
-what = "unread_input"
-names = ["m_axi_bid"]
-reason = "every write uses ID 0, so a B response's ID tells nothing; responses are counted against writes issued"
-
-# Throughput under CODING, as the bench measures it with palette coding off and with both bits set
-[[goal]]
-figure = "bench_coding_palette_off_block_cycles"
-max = 16.0
-
-[[goal]]
-figure = "bench_coding_raw_block_cycles"
-max = 17.0
+workload = "test=workload +period_ns=1.0"
 
 # Release 2.0: power at TT on the workload at least 10% below release 1.3's 78.78 mW
 [[goal]]
