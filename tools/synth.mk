@@ -43,12 +43,12 @@ $(SYNTH_DIR)/liberty/%.lib: $(KIT_LIB_DIR)/%.lib.gz
 # does not start another run.
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
-	@{ echo "$(SYNTH_SOURCES) $(SYNTH_SDC)"; sha256sum $(SYNTH_INPUTS); } > $@.new
+	@{ echo "$(SYNTH_SOURCES) $(SYNTH_SDC) $(LAYOUT_CORE_PERIOD)"; sha256sum $(SYNTH_INPUTS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SYNTH_DIR)/fbc.v $(SYNTH_DIR)/fbc.sdc &: $(SYNTH_DIR)/inputs.sha256 | $(SYNTH_LIBERTY)
 	rm -rf $(SYNTH_DIR)/stages
-	SYNTH_DIR=$(SYNTH_DIR) SYNTH_SDC=$(SYNTH_SDC) \
+	SYNTH_DIR=$(SYNTH_DIR) SYNTH_SDC=$(SYNTH_SDC) CORE_PERIOD=$(LAYOUT_CORE_PERIOD) \
 	SYNTH_LIBERTY="$(SYNTH_LIBERTY)" SYNTH_LEF="$(SYNTH_LEF)" SYNTH_SOURCES="$(SYNTH_SOURCES)" \
 	SYNTH_SDC_DIRS="/opt/signoff $(KIT_LIB_DIR) $(SYNTH_DIR)/liberty" \
 	gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
