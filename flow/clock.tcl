@@ -247,6 +247,22 @@ proc place_cell {inst x y orient} {
   $inst setLocation [expr {2 * $x - [$box xMin]}] [expr {2 * $y - [$box yMin]}]
 }
 
+# Whether a cell of the given width and height at x and y stays inside its group's region. The
+# compare array's and the collector's cells belong to regions, and the legalizer's placement check
+# fails on a cell that a tree step has moved out of its own.
+proc inside_own_region {inst x y width height} {
+  set group [$inst getGroup]
+  if {$group == "NULL" || [$group getRegion] == "NULL"} {
+    return 1
+  }
+  foreach box [[$group getRegion] getBoundaries] {
+    if {$x >= [$box xMin] && $y >= [$box yMin] && $x + $width <= [$box xMax] && $y + $height <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Orientation of a cell in a row of the given orientation, mirrored as before
 proc orient_in_row {inst row_orient} {
   if {[$inst getOrient] in {MY R180}} {
@@ -322,8 +338,9 @@ proc clear_tree_cells_of_straps {} {
         for {set step 0} {$step <= 20 && [llength $spot] == 0} {incr step} {
           foreach x [list [expr {[$box xMin] + $step * $site_width}] [expr {[$box xMin] - $step * $site_width}]] {
             set orient [row_orient $rows $x [expr {$x + $width}] $y]
-            if {$orient != "" && ![dict exists $taken $y]
-                || $orient != "" && ![overlaps [dict get $taken $y] $x [expr {$x + $width}]]} {
+            if {($orient != "" && ![dict exists $taken $y]
+                || $orient != "" && ![overlaps [dict get $taken $y] $x [expr {$x + $width}]])
+                && [inside_own_region $inst $x $y $width [expr {[$box yMax] - [$box yMin]}]]} {
               set spot [list $x $y $orient]
               break
             }
@@ -582,7 +599,8 @@ proc clear_trunk_pins_of_m5_straps {} {
           break
         }
         set orient [row_orient $rows $x [expr {$x + $width}] $y]
-        if {$orient != "" && (![dict exists $taken $y] || ![overlaps [dict get $taken $y] $x [expr {$x + $width}]])} {
+        if {$orient != "" && (![dict exists $taken $y] || ![overlaps [dict get $taken $y] $x [expr {$x + $width}]])
+            && [inside_own_region $inst $x $y $width [expr {[$box yMax] - [$box yMin]}]]} {
           set clear_at $x
           break
         }
@@ -919,7 +937,8 @@ proc keep_trunk_pins_apart {least {forced {}}} {
             }
           }
         }
-        if {$orient == "" || [overlaps $row_taken $spot_x [expr {$spot_x + $width}]]} {
+        if {$orient == "" || [overlaps $row_taken $spot_x [expr {$spot_x + $width}]]
+            || ![inside_own_region $inst $spot_x $spot_y $width [expr {[$box yMax] - [$box yMin]}]]} {
           continue
         }
         set ok 1
