@@ -424,17 +424,26 @@ proc mend_trunk_pieces {route_args tries routed} {
         odb::dbWire_destroy $wire
       }
     }
-    # The trunk nets first, every other net held
-    set held {}
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && ![dict exists $again [$net getName]]} {
-        $net setSpecial
-        lappend held $net
+    # The trunk nets first, every other net held. From the second try on, the failing net is routed
+    # alone ahead of the other trunk nets, which then route around it. In the first 909 ps trial a
+    # net whose sink pin lay under another trunk net's M6 wire kept its piece in three tries that
+    # routed both together, since the router gave the track over the pin to the other net.
+    set order [expr {$try == 0 ? [list [dict keys $again]] : [list [list $name] [dict keys [dict remove $again $name]]]}]
+    foreach group $order {
+      if {[llength $group] == 0} {
+        continue
       }
-    }
-    detailed_route {*}$route_args
-    foreach net $held {
-      $net clearSpecial
+      set held {}
+      foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $group [$net getName]] < 0} {
+          $net setSpecial
+          lappend held $net
+        }
+      }
+      detailed_route {*}$route_args
+      foreach net $held {
+        $net clearSpecial
+      }
     }
     # Then the signal nets, the trunk held in place
     set violations 0
