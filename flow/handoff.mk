@@ -94,7 +94,7 @@ $(HANDOFF_WORK)/check_%.log: $(HANDOFF_DIR)/sdc/fbc_%.sdc $(HANDOFF_DIR)/fbc.v \
 $(HANDOFF_DIR)/reports/timing_%.rpt: $(HANDOFF_DIR)/sdc/fbc_%.sdc $(HANDOFF_RESULTS)/6_final.odb \
   $(FLOW_STAMPS)/handoff.sha256
 	@mkdir -p $(@D) $(HANDOFF_WORK)
-	REPORT_MODE=$(handoff_mode) REPORT_CORNER=$(handoff_corner) REPORT_DATABASE=$(HANDOFF_RESULTS)/6_final.odb \
+	REPORT_GRADE=$(if $(handoff_fast),1.1GHz,1.0GHz) REPORT_MODE=$(handoff_mode) REPORT_CORNER=$(handoff_corner) REPORT_DATABASE=$(HANDOFF_RESULTS)/6_final.odb \
 	  REPORT_LIBERTY="$(call views_liberty,$(handoff_kit_corner))" REPORT_SPEF=$(VIEWS_DIR)/fbc_$(handoff_corner).spef \
 	  REPORT_SDC=$< REPORT_FILE=$@.part REPORT_SUMMARY=$(HANDOFF_WORK)/timing_$*.summary \
 	  $(PNR_RUN) flow/timing_reports.tcl > $(HANDOFF_WORK)/timing_$*.log 2>&1 \
@@ -105,7 +105,7 @@ HANDOFF_REPORTS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_RE
   $(HANDOFF_DIR)/reports/timing_$(mode)_$(corner).rpt $(HANDOFF_DIR)/reports/timing_1100_$(mode)_$(corner).rpt))
 
 $(HANDOFF_DIR)/reports/timing_summary.txt: $(HANDOFF_REPORTS)
-	{ printf '%-6s %-6s %-6s %10s %12s %10s\n' mode corner check "worst (ps)" "TNS (ps)" violating; \
+	{ printf '%-7s %-6s %-6s %-6s %10s %12s %10s\n' grade mode corner check "worst (ps)" "TNS (ps)" violating; \
 	  $(foreach report,$^,cat $(HANDOFF_WORK)/$(basename $(notdir $(report))).summary;) } > $@
 
 # The routed block first, then the views and the sessions of the hand-off four at a time, since

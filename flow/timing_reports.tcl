@@ -1,6 +1,7 @@
 # Timing reports of the routed block for chip integration, one mode at one corner a session
 
 set mode $::env(REPORT_MODE)
+set grade $::env(REPORT_GRADE)
 set corner $::env(REPORT_CORNER)
 set report $::env(REPORT_FILE)
 
@@ -27,7 +28,7 @@ proc write_report {channel args} {
 }
 
 set channel [open $report w]
-puts $channel "Timing of fbc in mode $mode at corner $corner, routed block with extracted parasitics"
+puts $channel "Timing of fbc at $grade in mode $mode at corner $corner, routed block with extracted parasitics"
 puts $channel "Constraints [file tail $::env(REPORT_SDC)], parasitics [file tail $::env(REPORT_SPEF)], times in ps"
 
 # Summary
@@ -39,7 +40,7 @@ foreach side $checks {
   set total [sta::total_negative_slack -$side]
   set violating [sta::endpoint_violation_count $side]
   puts $channel [format "%-6s %12.2f %12.2f %10d" [dict get $check_name $side] $worst $total $violating]
-  lappend summary [format "%-6s %-6s %-6s %10.2f %12.2f %10d" $mode $corner [dict get $check_name $side] \
+  lappend summary [format "%-7s %-6s %-6s %-6s %10.2f %12.2f %10d" $grade $mode $corner [dict get $check_name $side] \
     $worst $total $violating]
 }
 set summary_channel [open $::env(REPORT_SUMMARY) w]
