@@ -9,12 +9,17 @@
 #     edge, the register files and clock gates left out (they are no sinks of the tree);
 #   - a sink's arrival is the mean of its early and late arrival of the rising edge;
 #   - the mean is taken over all sinks, and a sink's distance is how far its arrival lies from it;
-#   - candidates are the sinks within the window below of the nearest one's distance;
+#   - candidates are the sinks within the window below of the nearest one's distance, and no
+#     further from the mean than 0.9% of it, unless the nearest itself is;
 #   - the reference is the candidate whose full pin name sorts first.
+# Sign-off restates a budget against the mean within 1% of the mean arrival. On the first 909 ps
+# layout apb_clk's 261 sinks left none nearer the mean than 0.99 ps, so within the window the rule
+# named a register 1.46 ps off, against sign-off's 1.17 ps, and sign-off's sdc check failed the APB
+# ports in both modes.
 # Before the clock tree is built the budgets count from the clock's edge, as the helper gives.
 
-# The window is half a picosecond: far wider than the thousandths by which sessions differ, far
-# narrower than the tolerance with which sign-off restates a budget against the mean. It is a
+# The window is half a picosecond: far wider than the thousandths by which sessions differ, and
+# narrower than sign-off's tolerance wherever a sink lies near the mean, as on core_clk's tree. It is a
 # global, since flow hooks source these constraints inside a procedure.
 set ::reference_window 0.5
 
@@ -50,9 +55,10 @@ proc at_reference_register {clock} {
   }
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   set nearest [tcl::mathfunc::min {*}[lmap time $times { expr {abs($time - $mean)} }]]
+  set bound [expr {min($nearest + $::reference_window, max($nearest, 0.009 * abs($mean)))}]
   set candidates {}
   foreach name $names time $times {
-    if {abs($time - $mean) <= $nearest + $::reference_window} {
+    if {abs($time - $mean) <= $bound} {
       lappend candidates $name
     }
   }
