@@ -373,3 +373,79 @@ faults, each fixed in the plan.
      - Read data is held because a gated pin sees no edge, and our own model holds it too.
      - Equivalence of the netlist with the RTL, clock gates as enables
      - closed, gating_record (sign-off equiv and rtl)
+
+Release 3.0 review
+==================
+
+The 1.1 GHz speed grade (see "Cycle budget" in the specification and "Speed grades" in the
+interface specification) was reviewed with the grade's limits against the rest of the plan, by a
+reviewer with only the requirements and the plan. It found the 91 ps that the gating checks lose
+with the period, the port budgets left inside the block, the 78.0 mW goal, the crossing handshake
+at the shorter period and IR drop at 1.1 GHz sound. It showed three serious faults and three minor
+ones, each fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 25 8
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - Sign-off holds the workload's core clock to the SDC's period within 1%, so one layout
+       judged by two configurations needs the workload at 1,000 ps for one and 909 ps for the
+       other. A workload left at the bench's 1,000 ps fails the grade's power check, and its IR
+       drop reads about 10% low.
+     - High
+     - Each configuration passes its period to the locked bench's workload through the bench's
+       ``period_ns`` argument (1.0 and 0.909).
+     - Sign-off power and IR drop in both configurations, with the workload's period in the report
+     - open
+   * - S2
+     - Only the render back-ends were said to run at 1.1 GHz. A display controller left at
+       1,000 ps presents 10 returns in 10 ns while the two read-return stages see 11 edges, so one
+       return is delivered twice; a fabric port left at 1.0 GHz fails the same way, and the
+       two-stage latency leaves no room for a synchronizer.
+     - High
+     - A condition of the grade: the pixel stream, the fabric port and the read-return bus run on
+       the block's 909 ps clock.
+     - Interface specification and integration notes, "Speed grades"; the grade's hand-off
+       constraints time every port on ``core_clk`` at 909 ps
+     - open
+   * - S3
+     - A victim choice that lags by more than two samples changes which entry a miss replaces.
+       With entry 0 at count 2 (value A), entry 1 at 2 (B) and the rest at 5 or more, the samples
+       A, a hit on entry 5, then a miss X replace B with two samples of lag and A with three.
+     - High
+     - The permission to lag is removed, and the victim search keeps exactly two samples of lag.
+     - The locked bench on the RTL and every netlist, whose palette records come from the
+       reference model
+     - open
+   * - S4
+     - Every ``set_max_delay`` is held to ``max_delay_ns``, in both modes and both directions with
+       the reset inputs, and a bound left at 1.0 ns fails the grade's constraint check by 91 ps.
+     - Low
+     - Every bound takes the grade's core period, 909 ps in the grade.
+     - Sign-off's sdc check of the grade's configuration, both modes
+     - open
+   * - S5
+     - The one-cycle budget was still 715 ps, where at 909 ps it is about 635 ps of underated
+       logic and wire at zero slack and 616 ps at the +20 ps aim, so a path sized to 715 ps
+       misses by about 88 ps.
+     - Low
+     - The specification gives the 909 ps budget.
+     - Timing at 909 ps at SS of release 2.0.1's layout, paths grouped by unit, in
+       runs/speed_grade
+     - open
+   * - S6
+     - Keeping the gated groups conflicts with ungating a group whose enable misses, which also
+       costs power (about 5.6 mW for ``u_meta`` alone at 1.1 GHz).
+     - Low
+     - The gated groups stay. A gate may be cloned, placed nearer its leaves or its enable
+       computed a cycle earlier; a group goes back on an enable only where a report shows no other
+       fix, with its power counted against both goals.
+     - Gating checks at 909 ps in the grade's sign-off, and the power split of the grade's layout
+     - open

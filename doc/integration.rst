@@ -22,7 +22,8 @@ crosses both instances, its latency through them is four ``core_clk`` cycles.
 Clocks
 ======
 
-``core_clk`` runs at 1.0 GHz and enters at the middle of the south edge. ``apb_clk`` runs at
+``core_clk`` runs at 1.0 GHz, or at 1.1 GHz in the faster speed grade, and enters at the middle
+of the south edge. ``apb_clk`` runs at
 100 MHz and enters with the APB pins on the east part of the north edge. Both clock pins are on
 M7, which keeps the clock trunk on M6 and M7 from the pin on. The block treats ``apb_clk`` as
 asynchronous to ``core_clk`` and synchronizes all crossings inside. This holds even where the SoC
@@ -31,6 +32,42 @@ divides ``apb_clk`` from the same source, since no phase relation between the tw
 
 The read-return pipe runs on ``core_clk``. The display controller's bus must therefore be timed
 to the instance's ``core_clk`` at both edges, with 0.50 ns of budget on each side.
+
+Speed grades
+============
+
+Both parts take the same GDS, LEF, netlist and parasitics. The block has one core clock, so in the
+1.1 GHz part the render back-end's pixel stream, the fabric's write port and the display
+controller's read-return bus must run on the same 909 ps clock as the block, as all three share
+``core_clk`` in the 1.0 GHz part. The two-stage read-return pipe has no room for a synchronizer,
+so a display controller on another clock cannot use it in either part. The port budgets are the
+same absolute figures in both grades (0.40 ns pixel stream, 0.55 ns AXI, 0.50 ns read-return,
+4.0 ns APB), and they leave the block less of the shorter cycle.
+
+Each part uses the constraints of its grade and nothing of the other's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - 1.0 GHz part
+     - 1.1 GHz part
+   * - Standalone constraints
+     - ``sdc/fbc_MODE_CORNER.sdc``
+     - ``sdc/fbc_1100_MODE_CORNER.sdc``
+   * - Timing reports
+     - ``reports/timing_MODE_CORNER.rpt``
+     - ``reports/timing_1100_MODE_CORNER.rpt``
+   * - The project's mode constraints, ``constraints/fbc_func.sdc`` and ``fbc_shift.sdc``
+     - with the environment variable ``CORE_PERIOD`` at 1000
+     - with ``CORE_PERIOD`` at 909
+   * - Register file power counted for IR drop
+     - 4.0 mW each
+     - 4.4 mW each
+
+The crossings to ``apb_clk`` are bounded by one core period of the part's grade, so the 1.1 GHz
+constraints bound them at 909 ps. APB runs at 100 MHz and shift at 10 ns in both parts.
 
 Resets
 ======
@@ -345,11 +382,16 @@ every timer that reads them applies alike, sign-off's included:
 - a sink's arrival is the mean of its early and late arrival of the rising edge, and the clock's
   mean arrival is the mean over all sinks;
 - the candidates are the sinks whose arrival lies within 0.5 ps of the least distance from that
-  mean, and the reference is the candidate whose full pin name sorts first.
+  mean, and no further from the mean than 0.9% of the mean arrival unless the nearest sink itself
+  is, and the reference is the candidate whose full pin name sorts first.
 
 The budgets therefore count from within half a picosecond of the mean clock arrival, as the
 interface specification defines them, and sign-off restates each budget against the mean from
-the reference register's own arrival. The tie-break by name is what makes the pick stable. Within
+the reference register's own arrival, within 1% of the mean arrival. The 0.9% bound keeps the
+pick inside that tolerance where a clock has few sinks near its mean. On the first 909 ps layout
+``apb_clk``'s 261 sinks left none nearer than 0.99 ps to their mean of 116.8 ps at SS, and the
+0.5 ps window alone named a register 1.46 ps off, which sign-off's constraint check failed for
+every APB port in both modes (runs/speed_grade). The tie-break by name is what makes the pick stable. Within
 a few thousandths of a picosecond of the mean lie several registers whose late arrivals differ by
 more than a picosecond, and a rule that takes the single nearest one, as sign-off's helper does,
 lets those thousandths choose. They did in release 2.0: sign-off reads the layout database, in

@@ -31,7 +31,7 @@ ports have 40% of the 10 ns shift period.
      - 1
      -
      -
-     - Core clock, 1.0 GHz
+     - Core clock, 1.0 GHz, or 1.1 GHz in the faster speed grade
    * - ``core_rst_n``
      - in
      - 1
@@ -296,6 +296,22 @@ ports have 40% of the 10 ns shift period.
      - shift
      - 4.0 ns
      - Scan chain outputs (tied low in the RTL, stitched after placement)
+
+Speed grades
+------------
+
+The block comes in two speed grades from one layout, with ``core_clk`` at 1.0 GHz (1,000 ps) or
+at 1.1 GHz (909 ps). Every port marked "core" in the table is sampled and driven on the block's
+``core_clk``, so in the 1.1 GHz part the render back-end's pixel stream, the fabric's write port
+and the display controller's read-return bus must all run on that same 909 ps clock, as they share
+the 1,000 ps clock in the 1.0 GHz part. The budgets stay the same absolute figures in both grades,
+so at 909 ps the block keeps 509 ps of a pixel stream cycle, 359 ps of an AXI cycle and 409 ps of
+a read-return cycle. The read-return pipe has exactly two register stages and no room for a
+synchronizer. A display controller on another clock, for example one left at 1,000 ps while the
+block runs at 909 ps, presents 10 returns in 10 ns while the two stages see 11 edges, so one return
+is delivered twice and the bits are sampled at a drifting phase. A fabric port or a back-end on
+another clock fails in the same way. Cycle counts, throughput in cycles and every register are the
+same in both grades.
 
 The constant outputs are tied in the RTL and carry no timing. They stay ports so that the fabric
 port connects to a complete AXI4 address channel. The master has no read channel and no AWLOCK,

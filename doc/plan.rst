@@ -16,8 +16,10 @@ frequency collector samples the frame being written, and at frame end its entrie
 count, become the palette for the next frame. The four width classes of section 5.3 are kept, so
 a sub-block that uses only the most frequent colours costs fewer bits a pixel.
 
-The block is built flat as one level, ``fbc``, in the ASAP7 PDK at 1.0 GHz. Setup is closed at SS
-(0.63 V, 100 C) and hold at FF, under the automotive grade derived below. Ports and registers are
+The block is built flat as one level, ``fbc``, in the ASAP7 PDK at 1.0 GHz. A faster speed grade
+runs the same routed layout at 1.1 GHz (909 ps), and each grade has its own constraints and
+sign-off configuration. Setup is closed at SS (0.63 V, 100 C) and hold at FF, under the automotive
+grade derived below. Ports and registers are
 specified in the Mamore-FBC interface specification, and the connection to the GPU in the
 Mamore-FBC integration notes.
 
@@ -431,7 +433,8 @@ The input accepts a sub-block only when all of the following hold:
 Throughput
 ==========
 
-A block takes 16 input cycles, which at 1.0 GHz is 64 pixels in 16 ns, or 4 Gpixel/s. A
+A block takes 16 input cycles, which at 1.0 GHz is 64 pixels in 16 ns, or 4 Gpixel/s, and at
+1.1 GHz 64 pixels in 14.5 ns, or 4.4 Gpixel/s. A
 compressed block writes at most 15 payload beats and one metadata beat, so the write channel
 keeps up at one block per 16 cycles while ``m_axi_wready`` is high. The write master streams W
 beats with no gap between bursts.
@@ -682,6 +685,40 @@ wire. Dividing by the cell derate is slightly pessimistic for wire, whose derate
 timing at SS, with scan flops, clock gates, derates and uncertainty, must come within 50 ps of the
 period before the first full pass (see runs/).
 
+At the 1.1 GHz speed grade the period is 909 ps and every other item stays. The paths that set
+the grade's clock keep their flops in LVT, whose scan flop has about 85 ps of clock-to-output and
+23 ps of setup at SS, so the budget is taken with an LVT flop:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - Clock period
+     - 909
+   * - Setup uncertainty
+     - -30
+   * - Skew target
+     - -40
+   * - Clock derate on about 200 ps unshared (1.092 - 0.95)
+     - -28
+   * - Clock-to-output, LVT scan flop, 85 ps * 1.092
+     - -93
+   * - Setup, 23 ps * 1.092
+     - -25
+   * - Left for logic and wire, derated
+     - 693
+   * - Left for logic and wire, underated (693 / 1.092)
+     - 635
+   * - The same at the grade's aim of +20 ps ((693 - 20) / 1.092)
+     - 616
+
+A path sized to the 715 ps of the 1.0 GHz grade is thus about 88 ps short at 909 ps, which is
+what setup repair and placement must find on the collector loop and the compare array. The port
+budgets keep their absolute figures in both grades, so a port path loses the whole 91 ps of the
+period.
+
 Setup repair stops where it reaches its aim, so a path that the repair left at zero on its own
 estimate ends wherever the routed wires put it. The collector's compare and search paths, about
 30 gates deep, lost 66 ps between two runs of the same netlist in this way. Sign-off at SS must
@@ -719,6 +756,12 @@ in two parts, and nothing once it lay together, so the route stage aims at 60 ps
 extraction read 2 to 20 ps below sign-off, so it aims at 50 ps. After its repairs the route stage
 gives the slack above 50 ps back for power, by smaller drives and higher Vt (runs/power_recovery).
 The figures of the second column are from trial 8 of runs/collector_placement.
+
+Since release 3.0 the layout is built for 909 ps, where the sign-off aim is +20 ps (2% of the
+period) and at 1,000 ps the same layout must keep +50 ps. The stage margins stay as the table
+gives them, so at 909 ps each stage aims 30 to 40 ps above the grade's aim, and a path that meets
+it keeps 91 ps more at 1,000 ps, well above +50 ps. The port paths gain the same 91 ps, since
+their budgets are absolute.
 
 The repairs of slew and load keep a fifth of the 80 ps data limit in hand, so they aim at 64 ps on
 the placement and on the global routes. On the global routes the setup repair takes buffers out of
