@@ -403,7 +403,8 @@ ones, each fixed in the plan.
      - Each configuration passes its period to the locked bench's workload through the bench's
        ``period_ns`` argument (1.0 and 0.909).
      - Sign-off power and IR drop in both configurations, with the workload's period in the report
-     - open
+     - closed, grade_record (power's period item passes in both; workload 40,899 ns at 0.909 ns
+       against 44,809 ns at 1.0 ns; 71.72 and 65.41 mW, IR 1.14% and 1.04%)
    * - S2
      - Only the render back-ends were said to run at 1.1 GHz. A display controller left at
        1,000 ps presents 10 returns in 10 ns while the two read-return stages see 11 edges, so one
@@ -414,7 +415,7 @@ ones, each fixed in the plan.
        the block's 909 ps clock.
      - Interface specification and integration notes, "Speed grades"; the grade's hand-off
        constraints time every port on ``core_clk`` at 909 ps
-     - open
+     - closed, documents; grade_record (``check-handoff`` in the four 1.1 GHz pairs)
    * - S3
      - A victim choice that lags by more than two samples changes which entry a miss replaces.
        With entry 0 at count 2 (value A), entry 1 at 2 (B) and the rest at 5 or more, the samples
@@ -423,14 +424,15 @@ ones, each fixed in the plan.
      - The permission to lag is removed, and the victim search keeps exactly two samples of lag.
      - The locked bench on the RTL and every netlist, whose palette records come from the
        reference model
-     - open
+     - closed, grade_record (bench and gate-level runs in both configurations; the RTL is
+       release 2.0.1's, unchanged)
    * - S4
      - Every ``set_max_delay`` is held to ``max_delay_ns``, in both modes and both directions with
        the reset inputs, and a bound left at 1.0 ns fails the grade's constraint check by 91 ps.
      - Low
      - Every bound takes the grade's core period, 909 ps in the grade.
      - Sign-off's sdc check of the grade's configuration, both modes
-     - open
+     - closed, grade_record (sdc 23 of 23 in ``fbc_1100``, longest bound 0.909 ns)
    * - S5
      - The one-cycle budget was still 715 ps, where at 909 ps it is about 635 ps of underated
        logic and wire at zero slack and 616 ps at the +20 ps aim, so a path sized to 715 ps
@@ -439,7 +441,7 @@ ones, each fixed in the plan.
      - The specification gives the 909 ps budget.
      - Timing at 909 ps at SS of release 2.0.1's layout, paths grouped by unit, in
        runs/speed_grade
-     - open
+     - closed, before-909 (-23.6 ps, five groups in runs/speed_grade)
    * - S6
      - Keeping the gated groups conflicts with ungating a group whose enable misses, which also
        costs power (about 5.6 mW for ``u_meta`` alone at 1.1 GHz).
@@ -448,4 +450,5 @@ ones, each fixed in the plan.
        computed a cycle earlier; a group goes back on an enable only where a report shows no other
        fix, with its power counted against both goals.
      - Gating checks at 909 ps in the grade's sign-off, and the power split of the grade's layout
-     - open
+     - closed, grade_record (worst gating check +71.7 ps at 909 ps; no group taken off its gate,
+       power 71.72 mW at 1.1 GHz)

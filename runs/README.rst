@@ -439,6 +439,65 @@ something is beside this table.
      - 44,266 placed
      - 6,351 cells, 1,319 macros
 
+   * - `speed_grade`_ (before-909)
+     - release 2.0.1's layout, rebuilt from commit 6ef5d6b (DEF d31662f1...), timed at 909 ps
+     - ``signoff run signoff/fbc_1100.toml --only timing`` (setup in func at SS fails)
+     - -23.6 (909 ps)
+     - -283.5
+     - +7.8
+     - none left after detailed routing
+     - not run
+     - 44,266 placed
+     - 6,351 cells, 1,319 macros
+
+   * - `speed_grade`_ (t1)
+     - layout built for 909 ps (``CORE_PERIOD`` 909 in the flow and synthesis)
+     - clock tree stage, stopped by the legalizer's placement check (three compare array gates
+       moved out of their region)
+     - not read
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - not read
+     - 6,913 um2 placed
+
+   * - `speed_grade`_ (t1b)
+     - t1 with tree cells kept in their regions and ``scan_en``'s setup over the whole period
+     - routed through the ECO round (1 trunk piece), sign-off timing of both grades (t1-909,
+       t1-1000, all slack items pass)
+     - +58.7 (909 ps), +149.7 (1,000 ps)
+     - 0
+     - +6.0
+     - none left after detailed routing
+     - not run
+     - 44,028 standard cells
+     - 6,278 cells
+
+   * - `speed_grade`_ (t2)
+     - t1b with the failing trunk net routed alone from its second try
+     - routed through the ECO round (0 trunk pieces), whole sign-off of both grades with
+       ``--record`` (sdc fails on the APB ports in both)
+     - +60.9 (909 ps), +151.9 (1,000 ps)
+     - 0
+     - +6.2
+     - none left after detailed routing
+     - no marker in the judged rules
+     - 44,029 placed
+     - 6,278 cells, 1,319 macros
+
+   * - `speed_grade`_ (grade_record)
+     - t2 with the reference rule's 0.9% bound; the same routed DEF as t2 (b7879f91...)
+     - whole sign-off of both grades with ``--record`` (SIGNOFF PASS in both), own checks,
+       ``check-handoff`` for both grades (all pass)
+     - +60.9 (909 ps), +151.9 (1,000 ps)
+     - 0
+     - +6.2
+     - none left after detailed routing
+     - no marker in the judged rules
+     - 44,029 placed
+     - 6,278 cells, 1,319 macros
+
 Records of work that was not a run of the flow: `power_split`_ (where release 1.1's power goes),
 `trunk_pieces`_ (the trunk pieces below M6 and the
 check's tolerances), `handoff_views`_ (the hand-off set and its SDC) and `mutant_equivalence`_
@@ -473,3 +532,4 @@ check's tolerances), `handoff_views`_ (the hand-off set and its SDC) and `mutant
 .. _release_2.0: release_2.0.rst
 .. _trunk_release_2.0.1: trunk_release_2.0.1.rst
 .. _release_2.0.1: release_2.0.1.rst
+.. _speed_grade: speed_grade.rst
