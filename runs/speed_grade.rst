@@ -328,3 +328,35 @@ The workload ran at 0.909 ns for ``fbc_1100``'s power (``workload_ns`` 40,899 ag
 1.0 ns, the same cycles). Power at TT is 71.72 mW at 1.1 GHz, of which the register files take
 52.06 mW at 4.4 mW each plus their Liberty power, and 65.41 mW at 1.0 GHz; leakage is 0.82 mW.
 The worst data pin slew is 74.2 ps at SS, under the 76 ps goal, with 1.8 ps to spare.
+
+``make power-split`` on grade_record's ``fbc_1100`` run (POWER_SIGNOFF=build/signoff/fbc_1100,
+POWER_LIMITS=signoff/fbc_1100.limits.toml) gives 71.724 mW, equal to sign-off's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Group at TT, 1.1 GHz workload
+     - Cells
+     - mW
+   * - Register files, fixed 4.4 mW each
+     - 6
+     - 26.400
+   * - Register files, Liberty
+     - 6
+     - 25.656
+   * - Combinational
+     - 36,724
+     - 10.611
+   * - Registers, clock pins included
+     - 6,530
+     - 5.960
+   * - Clock root, trunk and leaf buffers
+     - 654
+     - 2.841
+   * - Clock gates
+     - 121
+     - 0.258
+
+The 1,858 SLVT data cells draw 0.893 mW, 0.026 mW of it leakage, so the faster cells cost little
+of the 6.3 mW left under the 78.0 mW goal. No gated group went back on an enable.
