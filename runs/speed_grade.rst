@@ -234,8 +234,11 @@ Record run
 
 grade_record is ``make signoff SIGNOFF_ARGS=--record`` on commit 650f63d and later, which rebuilt
 the whole flow with the new rule. The routed DEF came out byte for byte as t2's (b7879f91...),
-since the APB ports' reference register takes part in no repair. Both configurations gave SIGNOFF
-PASS, 28 checks each::
+since the APB ports' reference register takes part in no repair. With the bound the rule names
+``u_apb_regs.access_select[2]`` for ``apb_clk``, 0.99 ps from the mean and the register that
+sign-off's helper picks too (``make handoff-old-pick`` on grade_record's build, which reads back
+the functional SS file with the helper's picks within 0.1 ps of sign-off). Both configurations
+gave SIGNOFF PASS, 28 checks each::
 
   SIGNOFF PASS fbc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
   SIGNOFF PASS fbc_1100: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
