@@ -498,6 +498,19 @@ something is beside this table.
      - 44,029 placed
      - 6,278 cells, 1,319 macros
 
+   * - `release_3.0`_
+     - grade_record's flow at commit 36892f6; fresh clone beside the project's checkout, empty
+       build folder, ``make release``
+     - whole sign-off of both grades under the release bars with the lock check (SIGNOFF PASS in
+       both), own checks, ``check-handoff`` for both grades (all pass)
+     - +60.9 (909 ps), +151.9 (1,000 ps)
+     - 0
+     - +6.2
+     - none left after detailed routing
+     - no marker in the judged rules
+     - 44,029 placed
+     - 6,278 cells, 1,319 macros
+
 Records of work that was not a run of the flow: `power_split`_ (where release 1.1's power goes),
 `trunk_pieces`_ (the trunk pieces below M6 and the
 check's tolerances), `handoff_views`_ (the hand-off set and its SDC) and `mutant_equivalence`_
@@ -533,3 +546,4 @@ check's tolerances), `handoff_views`_ (the hand-off set and its SDC) and `mutant
 .. _trunk_release_2.0.1: trunk_release_2.0.1.rst
 .. _release_2.0.1: release_2.0.1.rst
 .. _speed_grade: speed_grade.rst
+.. _release_3.0: release_3.0.rst
