@@ -444,8 +444,9 @@ module fbc_tb;
 
     // s_axis_tready, when enable was set before the release
     if (!core_reset_alone || ctrl_enable !== 1'b1 || !release_rows_apply()) return;
+    // A commit written after the release can still be offered, so the wait takes the longer bound
     crossing = release_with_commit ? CROSS_STREAM_UP : CROSS_STREAM_UP_NO_COMMIT;
-    while ($realtime - rise <= crossing_high[CROSS_RESET_END] + crossing_high[crossing] + period_ns
+    while ($realtime - rise <= crossing_high[CROSS_RESET_END] + crossing_high[CROSS_STREAM_UP] + period_ns
            && s_axis_tready !== 1'b1 && core_rst_n === 1'b1 && ctrl_enable === 1'b1)
       @(posedge core_clk);
     if (core_rst_n !== 1'b1 || ctrl_enable !== 1'b1) return;
@@ -1542,6 +1543,71 @@ module fbc_tb;
     end
   endtask
 
+  // CTRL = 0x3 completing at the given apb_clk edge after the release of a core reset, as the
+  // power-on procedure writes it once the bases are in the shadow set, with no commit since the
+  // APB reset and enable clear until then. Nothing is pending, so the commit is accepted at every
+  // edge, and the enable written with it must not reach the input ahead of it: the first frame
+  // is written at the new set, and CTRL.commit then reads 0.
+  task automatic enable_commit_at_reset_end(input int commit_edge, input real gap);
+    logic [119:0] next_set;
+    realtime      commit_time;
+    realtime      rise;
+
+    // Clean stop, then an APB reset withdraws every commit
+    set_enable(1'b0);
+    wait_idle();
+    stream.running = 0;
+    @(posedge apb_clk);
+    #(0.3 * APB_PERIOD_NS);
+    apb_rst_n = 1'b0;
+    repeat (2) @(posedge apb_clk);
+    #(0.4 * APB_PERIOD_NS);
+    apb_rst_n = 1'b1;
+    repeat (4) @(posedge apb_clk);
+
+    // Bases in the shadow set only, then a core reset with the first block offered throughout
+    sweep_sets++;
+    next_set = sweep_set(sweep_sets);
+    write_base_set(next_set);
+    fabric.rebase(expected_set, next_set);
+    expected_set = next_set;
+    assert_core_reset();
+    stream.running = 1;
+    enable = 1'b1;
+    @(posedge apb_clk);
+    fork
+      begin
+        repeat (commit_edge) @(posedge apb_clk);
+        commit();
+        commit_time = $realtime - apb.DRIVE_DELAY_NS;
+      end
+      begin
+        repeat (3) @(posedge apb_clk);
+        #(APB_PERIOD_NS - gap);
+        release_core_reset();
+        rise = $realtime;
+      end
+    join
+
+    wait_complete();
+    set_in_use = next_set;
+    apb.expect_read(REG_CTRL, 32'h1, 32'hffff_ffff, "CTRL once the first frame after the reset took the commit");
+    $display("%0t: CTRL = 0x3 %0.2f ns after core_rst_n rose, none pending, written at the new set", $realtime,
+             commit_time - rise);
+  endtask
+
+  // The power-on commit at each apb_clk edge from before the reset end until the core is seen up,
+  // in each release group
+  localparam int ENABLE_COMMIT_EDGES = 10;
+
+  task automatic enable_commit_sweep();
+    for (int group = 0; group < RELEASE_GROUPS; group++) begin
+      set_apb_phase(release_phases[group]);
+      for (int commit_edge = 0; commit_edge < ENABLE_COMMIT_EDGES; commit_edge++)
+        enable_commit_at_reset_end(commit_edge, release_gaps[group]);
+    end
+  endtask
+
   task automatic test_crossings();
     release_phases = '{0.03, 0.97, 0.5};
     release_gaps = '{1.5 * period_ns, 2.0 * period_ns, 0.6 * APB_PERIOD_NS};
@@ -1583,6 +1649,7 @@ module fbc_tb;
     repeat (4) @(posedge apb_clk);
     set_enable(1'b1);
     core_reset_sweep();
+    enable_commit_sweep();
 
     for (int c = 0; c < CROSSINGS; c++)
       if (c != CROSS_COMMIT && crossing_count[c] == 0) fail($sformatf("%s was not measured", crossing_name[c]));
