@@ -250,7 +250,10 @@ module fbc_apb_regs #(
   end
 
   // Commit handshake. Once a reset core is released the committed set, if there is one, is
-  // offered again, and the core is told that we saw it down only when the offer stands.
+  // offered again, and the core is told that we saw it down only when the offer stands. An
+  // accepted commit raises the request at its own write wherever the handshake allows, and the
+  // enable that crosses to the core rises no earlier than the request of a commit accepted with
+  // it, so that no frame starts ahead of the set that software committed for it.
   always_ff @(posedge apb_clk) begin
     if (!apb_rst_n) begin
       commit_made <= 1'b0;
@@ -259,40 +262,63 @@ module fbc_apb_regs #(
     end
   end
 
+  logic commit_pending_next;
+  logic commit_request_next;
+  logic core_down_seen_next;
+
+  always_comb begin
+    commit_pending_next = commit_pending;
+    commit_request_next = commit_request;
+    core_down_seen_next = 1'b0;
+    if (!core_released_sync) begin
+      commit_request_next = 1'b0;
+      if (commit_write) begin
+        commit_pending_next = 1'b1;
+      end
+    end else if (!core_up_sync) begin
+      if (commit_made | commit_write) begin
+        commit_pending_next = 1'b1;
+        commit_request_next = 1'b1;
+      end
+      core_down_seen_next = commit_request | ~(commit_made | commit_write);
+    end else if (commit_request & commit_ack_sync & ~core_down_seen) begin
+      commit_pending_next = 1'b0;
+      commit_request_next = 1'b0;
+    end else begin
+      if (commit_write) begin
+        commit_pending_next = 1'b1;
+      end
+      // A commit made while the acknowledge of the one before is still seen waits for it to fall
+      if ((commit_pending | commit_write) & ~commit_ack_sync) begin
+        commit_request_next = 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge apb_clk) begin
     if (!apb_rst_n) begin
       commit_pending <= 1'b0;
       commit_request <= 1'b0;
       core_down_seen <= 1'b0;
-    end else if (!core_released_sync) begin
-      commit_request <= 1'b0;
-      core_down_seen <= 1'b0;
-      if (commit_write) begin
-        commit_pending <= 1'b1;
-      end
-    end else if (!core_up_sync) begin
-      if (commit_made | commit_write) begin
-        commit_pending <= 1'b1;
-      end
-      if (commit_made) begin
-        commit_request <= 1'b1;
-      end
-      core_down_seen <= commit_request | ~(commit_made | commit_write);
     end else begin
-      core_down_seen <= 1'b0;
-      if (commit_request & commit_ack_sync & ~core_down_seen) begin
-        commit_pending <= 1'b0;
-        commit_request <= 1'b0;
-      end else begin
-        if (commit_write) begin
-          commit_pending <= 1'b1;
-        end
-        // Raised with the commit itself, so that an enable written together with it reaches
-        // the core no earlier than the request
-        if ((commit_pending | commit_write) & ~commit_ack_sync) begin
-          commit_request <= 1'b1;
-        end
-      end
+      commit_pending <= commit_pending_next;
+      commit_request <= commit_request_next;
+      core_down_seen <= core_down_seen_next;
+    end
+  end
+
+  // The enable as the core sees it: it follows CTRL.enable, but rises only at an edge at which no
+  // accepted commit is left without its request
+  logic enable_next;
+  logic enable_to_core;
+
+  assign enable_next = (register_write & (apb_paddr == ADDR_CTRL)) ? apb_pwdata[0] : enable;
+
+  always_ff @(posedge apb_clk) begin
+    if (!apb_rst_n) begin
+      enable_to_core <= 1'b0;
+    end else begin
+      enable_to_core <= enable_next & (enable_to_core | commit_request_next | ~commit_pending_next);
     end
   end
 
@@ -394,7 +420,7 @@ module fbc_apb_regs #(
   fbc_sync u_enable_sync (
     .clk      (clk),
     .rst_n    (rst_n),
-    .async_in (enable),
+    .async_in (enable_to_core),
     .sync_out (enable_sync)
   );
 

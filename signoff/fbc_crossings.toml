@@ -32,7 +32,7 @@ reason = "The synchronized core reset reaches the APB domain only through two-fl
 # Flags into the core domain
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.enable", "u_apb_regs.core_down_seen", "u_apb_regs.access_request", "u_apb_regs.commit_request"]
+from = ["u_apb_regs.enable_to_core", "u_apb_regs.core_down_seen", "u_apb_regs.access_request", "u_apb_regs.commit_request"]
 to = ["u_apb_regs.u_enable_sync.first_stage", "u_apb_regs.u_core_down_seen_sync.first_stage", "u_apb_regs.u_access_request_sync.first_stage", "u_apb_regs.u_commit_request_sync.first_stage"]
 reason = "CTRL.enable, the seen-down flag and the access and commit requests are single APB registers, each taken into core_clk by its own two-flop synchronizer"
 
