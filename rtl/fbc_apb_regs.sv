@@ -251,9 +251,7 @@ module fbc_apb_regs #(
 
   // Commit handshake. Once a reset core is released the committed set, if there is one, is
   // offered again, and the core is told that we saw it down only when the offer stands. An
-  // accepted commit raises the request at its own write wherever the handshake allows, and the
-  // enable that crosses to the core rises no earlier than the request of a commit accepted with
-  // it, so that no frame starts ahead of the set that software committed for it.
+  // accepted commit raises the request at its own write wherever the handshake allows.
   always_ff @(posedge apb_clk) begin
     if (!apb_rst_n) begin
       commit_made <= 1'b0;
@@ -307,8 +305,9 @@ module fbc_apb_regs #(
     end
   end
 
-  // The enable as the core sees it: it follows CTRL.enable, but rises only at an edge at which no
-  // accepted commit is left without its request
+  // The enable as the core sees it. It follows CTRL.enable, but while an accepted commit is
+  // pending it rises only once the commit's request has been up for a cycle, because the two
+  // cross through separate synchronizers and either may be taken a core edge late.
   logic enable_next;
   logic enable_to_core;
 
@@ -318,7 +317,7 @@ module fbc_apb_regs #(
     if (!apb_rst_n) begin
       enable_to_core <= 1'b0;
     end else begin
-      enable_to_core <= enable_next & (enable_to_core | commit_request_next | ~commit_pending_next);
+      enable_to_core <= enable_next & (enable_to_core | commit_request | ~commit_pending_next);
     end
   end
 
