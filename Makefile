@@ -14,6 +14,7 @@ include tools/mutants/mutants.mk
 include tools/sim.mk
 include scripts/check_grade.mk
 include scripts/checks.mk
+include scripts/commit_window.mk
 include scripts/power.mk
 include scripts/enables.mk
 include scripts/duty.mk

@@ -16,7 +16,8 @@ CHECK_RTL ?= rtl
 CHECK_CLOCKS ?= core_clk,apb_clk
 
 .PHONY: checks check-xprop check-xprop-bad check-gate-assertion check-scan check-vt check-trunk check-pipe check-clock check-clock-slew check-grade-read
-checks: check-xprop check-xprop-bad check-gate-assertion check-gated-activity check-scan check-vt check-trunk check-pipe check-clock check-clock-slew check-grade-read check-entries
+checks: check-xprop check-xprop-bad check-gate-assertion check-gated-activity check-scan check-vt check-trunk check-pipe check-clock check-clock-slew check-grade-read check-entries \
+    check-commit-window check-commit-window-bad
 
 # Four-state reset simulation of the RTL
 CHECK_RTL_FILES = $(CHECK_RTL)/fbc_pkg.sv $(filter-out %/fbc_pkg.sv,$(sort $(wildcard $(CHECK_RTL)/*.sv))) \

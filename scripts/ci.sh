@@ -29,6 +29,7 @@ step vectors make --no-print-directory vectors
 step grade make --no-print-directory check-grade
 step bench make --no-print-directory signoff-bench
 step entries make --no-print-directory check-entries
+step commit-window make --no-print-directory check-commit-window check-commit-window-bad
 step placement make --no-print-directory place
 step floorplan make --no-print-directory check-floorplan
 step equivalence make --no-print-directory equivalence-placed
