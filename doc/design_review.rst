@@ -452,3 +452,69 @@ ones, each fixed in the plan.
      - Gating checks at 909 ps in the grade's sign-off, and the power split of the grade's layout
      - closed, grade_record (worst gating check +71.7 ps at 909 ps; no group taken off its gate,
        power 71.72 mW at 1.1 GHz)
+
+Release 3.0.1 review
+====================
+
+Release 3.0.1 mends the commit handshake. A simulation of the documented power-on sequence showed
+a first frame written at zero bases (C1), and the cause was then looked for wherever an enable
+written with a commit could reach the input ahead of the commit's request. Reading the handshake
+found a second path (C2) and a timing rule that the interface specification did not state (C3). An
+own bench of the register slave, written from the interface specification, then showed that the
+first mend still let the enable lead in silicon (C4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 25 8
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C1
+     - After an APB reset with no commit since, bases are written and the core is reset. CTRL =
+       0x3 completing at the second or third ``apb_clk`` edge after the APB side sees the reset
+       end is accepted, but its request rises one cycle after the write while the enable crosses
+       at once. The core is already up, so the first frame is written at zero bases, its palette
+       record at address 0.
+     - High
+     - Between the reset end seen and the core seen up, the request rises from the commit's
+       write as well as from an earlier commit.
+     - ``test=crossings`` (the locked bench's power-on commit sweep, ten ``apb_clk`` edges in each
+       of three release groups) on the RTL and the netlists; ``make check-commit-window``
+       (power-on cases) and ``make check-commit-window-bad`` (fails on the RTL before the mend)
+     - open
+   * - C2
+     - A commit that completes at the first or second ``apb_clk`` edge after CTRL.commit falls is
+       accepted, and its request waits for the core's acknowledge of the set taken before. An
+       enable set by the same write, after a clean stop, crosses at once, and a frame can start
+       at the set taken before.
+     - Medium
+     - The enable crosses from its own register, which follows CTRL.enable but does not rise
+       while an accepted commit is left without its request.
+     - ``make check-commit-window`` (commits at the first to fourth edge after CTRL.commit falls);
+       ``make check-commit-window-bad`` fails on the RTL with the enable crossing from CTRL.enable
+     - open
+   * - C3
+     - The interface specification gave the Commit crossing as 1 to 2 core cycles from any
+       commit, where a commit in the window of C2 is requested up to two ``apb_clk`` cycles later.
+     - Low
+     - The interface specification states the window and from which edge the Commit row then
+       counts ("Crossing times", "A commit during a frame").
+     - Documents only
+     - open
+   * - C4
+     - With the first mend, the enable and the request of a commit written with it rose at one
+       ``apb_clk`` edge and crossed through separate synchronizers. In silicon either can be taken
+       a core edge late, and the enable can then still reach the input one edge ahead of the
+       offer. A copy of the bench with the request delayed by 0.6 ns into its synchronizer failed
+       22 cases.
+     - Medium
+     - While an accepted commit is pending, the enable rises one ``apb_clk`` cycle after the
+       request. The interface specification gives the longer enable crossing for such a write.
+     - ``make check-commit-window``, which wants the offer at least one core edge ahead of the
+       enable, or rising with the core's up flag that gates both; ``make check-commit-window-bad``
+       fails on the first mend (``same_edge``)
+     - open

@@ -95,8 +95,9 @@ either order. Then:
 
 The commit is accepted, since after an APB reset none is pending, or because the core is still in
 reset. A core that is still in reset gets the set offered when it comes out, and a core that is
-already out takes it at its first frame start. The enable bit written with the commit does not
-reach the input ahead of it, so the first frame is written at these bases.
+already out takes it at its first frame start. The enable that reaches the input rises one
+``apb_clk`` cycle after the request of a commit written with it, at any point around a core reset,
+so the first frame is written at these bases.
 
 Clean stop
 ==========

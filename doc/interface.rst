@@ -922,6 +922,15 @@ the reset end, and the completion of a core-side access, hold while three ``core
 shorter than one ``apb_clk`` cycle, as at the functional periods. With a slower ``core_clk`` an
 access completes at the fourth ``apb_clk`` edge after the core samples the register.
 
+A CTRL write that sets enable while it was clear, and makes a commit that is accepted, sends the
+enable one ``apb_clk`` cycle after the commit's request, because the two cross through separate
+synchronizers and the enable must not reach the input first. ``s_axis_tready`` then follows
+1 APB + 2 to 3 core after the edge at which the request rises (12 to 13 ns after the write at the
+functional periods). A commit that completes at the first or second ``apb_clk`` edge after the
+one at which CTRL.commit falls is accepted, but its request waits until the APB side sees the
+core's acknowledge of the set taken before fall, which is at the third edge at the functional
+periods. The Commit row then counts from that edge.
+
 Rows add up along a reset. For example, after ``core_rst_n`` rises the APB side sees the reset end
 11 to 22 ns later at the functional periods, so with a commit made since the last APB reset
 ``s_axis_tready`` rises 34 to 46 ns after ``core_rst_n``, and a core-side access is refused if
@@ -959,8 +968,9 @@ frame before it, keep their bases. A commit made while the input is stopped (ena
 offered) is taken by the next frame start. A commit made while blocks are flowing is taken by the
 first frame start after the commit request has crossed into the core. A frame whose first beat is
 taken at the second ``core_clk`` edge after the APB edge that completes the write, or later, takes
-the commit, and one whose first beat is taken earlier keeps the set it would have had. CTRL.commit
-reading 0 shows that the set has been taken.
+the commit, and one whose first beat is taken earlier keeps the set it would have had. Right after
+a set has been taken, the edge to count from is the later one that `Crossing times`_ gives.
+CTRL.commit reading 0 shows that the set has been taken.
 
 A commit while one is pending
 -----------------------------

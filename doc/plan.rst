@@ -522,7 +522,10 @@ Clocks
      - 10 ns
      - APB slave and its registers, asynchronous to ``core_clk``
 
-Crossings use two-flop synchronizers. The enable bit crosses into the core domain on its own.
+Crossings use two-flop synchronizers. The enable bit crosses into the core domain on its own, from
+a register that follows CTRL.enable but, while an accepted commit is pending, rises only once the
+commit's request has been up for an ``apb_clk`` cycle. Either synchronizer can take its input a
+core edge late, so the cycle keeps a frame from starting ahead of the set committed for it.
 Core-side register accesses and commits each cross as a request and acknowledge handshake, and the
 committed bases are data that stays unchanged while a commit request is up. The APB side sees the
 core's reset, and whether the core has come up after it, through two more synchronizers, and it
