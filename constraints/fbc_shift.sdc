@@ -24,16 +24,16 @@ for {set chain 0} {$chain < 15} {incr chain} {
     lappend core_inputs [get_ports [format {scan_in[%d]} $chain]]
     lappend core_outputs [get_ports [format {scan_out[%d]} $chain]]
 }
-set_input_delay {*}$core_outside -max $shift_budget $core_inputs
-set_input_delay {*}$core_outside -min 0 $core_inputs
-set_output_delay {*}$core_outside -max $shift_budget $core_outputs
-set_output_delay {*}$core_outside -min 0 $core_outputs
+set_input_delay {*}$core_outside -max [input_from_mean core_clk $shift_budget] $core_inputs
+set_input_delay {*}$core_outside -min [input_from_mean core_clk 0] $core_inputs
+set_output_delay {*}$core_outside -max [output_from_mean core_clk $shift_budget] $core_outputs
+set_output_delay {*}$core_outside -min [output_from_mean core_clk 0] $core_outputs
 
 # apb_clk ports and chain 15
 set apb_outside [at_reference_register apb_clk]
 set apb_inputs [get_ports -filter "direction == input" {apb_p* scan_in[15]}]
 set apb_outputs [get_ports -filter "direction == output" {apb_p* scan_out[15]}]
-set_input_delay {*}$apb_outside -max $shift_budget $apb_inputs
-set_input_delay {*}$apb_outside -min 0 $apb_inputs
-set_output_delay {*}$apb_outside -max $shift_budget $apb_outputs
-set_output_delay {*}$apb_outside -min 0 $apb_outputs
+set_input_delay {*}$apb_outside -max [input_from_mean apb_clk $shift_budget] $apb_inputs
+set_input_delay {*}$apb_outside -min [input_from_mean apb_clk 0] $apb_inputs
+set_output_delay {*}$apb_outside -max [output_from_mean apb_clk $shift_budget] $apb_outputs
+set_output_delay {*}$apb_outside -min [output_from_mean apb_clk 0] $apb_outputs

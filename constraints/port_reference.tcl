@@ -11,11 +11,15 @@
 #   - the mean is taken over all sinks, and a sink's distance is how far its arrival lies from it;
 #   - candidates are the sinks within the window below of the nearest one's distance, and no
 #     further from the mean than 0.9% of it, unless the nearest itself is;
-#   - the reference is the candidate whose full pin name sorts first.
+#   - the reference is the candidate whose full pin name sorts first;
+#   - each budget is then moved by the reference's distance from the mean, so that it counts from
+#     the mean itself wherever the reference lies.
 # Sign-off restates a budget against the mean within 1% of the mean arrival. On the first 909 ps
 # layout apb_clk's 261 sinks left none nearer the mean than 0.99 ps, so within the window the rule
 # named a register 1.46 ps off, against sign-off's 1.17 ps, and sign-off's sdc check failed the APB
 # ports in both modes.
+# On the first layout of release 3.0.1 apb_clk's sinks left none within 1.5 ps of the mean, over
+# sign-off's tolerance, so the budgets take the distance into account.
 # Before the clock tree is built the budgets count from the clock's edge, as the helper gives.
 
 # The window is half a picosecond: far wider than the thousandths by which sessions differ, and
@@ -28,6 +32,7 @@ proc finite_time {value} {
 }
 
 proc at_reference_register {clock} {
+  set ::reference_offset($clock) 0.0
   if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
     return [list -clock $clock]
   }
@@ -63,7 +68,18 @@ proc at_reference_register {clock} {
     }
   }
   set chosen [lindex [lsort $candidates] 0]
-  puts [format "at_reference_register: %s, %d sinks, mean %.4f, %d candidates, reference %s" \
-    $clock [llength $names] $mean [llength $candidates] $chosen]
+  set ::reference_offset($clock) [expr {[lindex $times [lsearch -exact $names $chosen]] - $mean}]
+  puts [format "at_reference_register: %s, %d sinks, mean %.4f, %d candidates, reference %s, %.4f from the mean" \
+    $clock [llength $names] $mean [llength $candidates] $chosen $::reference_offset($clock)]
   return [list -clock $clock -reference_pin [get_pins $chosen]]
+}
+
+# Budgets from the mean arrival, as delays from the reference register. An input delay counts
+# from the reference's arrival and an output delay back from it, so they move the opposite ways.
+proc input_from_mean {clock budget} {
+  expr {$budget - $::reference_offset($clock)}
+}
+
+proc output_from_mean {clock budget} {
+  expr {$budget + $::reference_offset($clock)}
 }
