@@ -414,7 +414,7 @@ proc clock_tree_nets {} {
 # them within the aim, and go up through the kit's gate sizes in the same way, to an aim of their
 # own: a gate's output net is a trunk net, and its via stacks to M6 and back made one 26 ps slower
 # once routed than on the placement estimate.
-proc size_clock_drivers {aim {gates_only 0} {gate_aim ""}} {
+proc size_clock_drivers {aim {gates_only 0} {gate_aim ""} {split_gates 0}} {
   if {$gate_aim == ""} {
     set gate_aim $aim
   }
@@ -442,6 +442,9 @@ proc size_clock_drivers {aim {gates_only 0} {gate_aim ""}} {
       if {$worst > $gate_aim && $index >= 0 && $index < [llength $gate_sizes] - 1} {
         replace_cell [$inst getName] [lindex $gate_sizes [expr {$index + 1}]]
         incr resized
+      } elseif {$split_gates && $worst > $aim && $index == [llength $gate_sizes] - 1
+                && [llength [[[$inst findITerm CLK] getNet] getBTerms]] == 0} {
+        incr resized [split_clock_net $net]
       }
       continue
     }
@@ -454,17 +457,17 @@ proc size_clock_drivers {aim {gates_only 0} {gate_aim ""}} {
       incr resized
     } elseif {$worst > $aim && $index == [llength $sizes] - 1
               && [llength [[[input_iterm $inst] getNet] getBTerms]] == 0} {
-      split_clock_net $net
-      incr resized
+      incr resized [split_clock_net $net]
     }
   }
   return $resized
 }
 
-# A driver already at the largest size gets a twin on the same input net, which takes the half
+# A driver already at the largest size gets a twin on the same input nets, which takes the half
 # of the loads that lies furthest along the net's longer side. Both stay at the same level of the
-# tree, so the branches below keep their depth. The root buffer is never split, since a twin
-# would double the load on the clock pin's own net.
+# tree, so the branches below keep their depth. A clock gate's twin takes the gate's enable and
+# test enable as well, so it gates exactly the same cycles. The root buffer is never split, since
+# a twin would double the load on the clock pin's own net.
 proc split_clock_net {net} {
   set block [ord::get_db_block]
   set driver [[net_driver_iterm $net] getInst]
@@ -477,7 +480,7 @@ proc split_clock_net {net} {
   }
   if {[llength $loads] < 2} {
     puts "Clock tree: [$net getName] has one load, so it is not split"
-    return
+    return 0
   }
   set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
   set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
@@ -508,7 +511,11 @@ proc split_clock_net {net} {
   set twin_net [odb::dbNet_create $block "[$net getName]_twin$count"]
   $twin_net setSigType CLOCK
   set twin [odb::dbInst_create $block [$driver getMaster] $name]
-  [input_iterm $twin] connect [[input_iterm $driver] getNet]
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] != "NULL"} {
+      [$twin findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
   [output_iterm $twin] connect $twin_net
   set x 0
   set y 0
@@ -521,6 +528,7 @@ proc split_clock_net {net} {
   $twin setLocation [expr {round(double($x) / [llength $far])}] [expr {round(double($y) / [llength $far])}]
   $twin setPlacementStatus PLACED
   puts "Clock tree: [$net getName] split, [llength $far] of [llength $loads] loads on $name"
+  return 1
 }
 
 # Tree cells with their trunk pins clear of the M5 straps

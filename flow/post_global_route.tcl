@@ -19,6 +19,9 @@ detailed_placement
 global_route -end_incremental
 
 # Clock drivers on global routes
+# A clock gate already at its largest size that is over the buffers' aim gets a twin, since nothing
+# after this stage mends a trunk net's slew. In the first layout of release 3.0.1 the packer's
+# constants gate drove ten leaf buffers at 61 ps here and reached 54.7 ps at SS once routed.
 # The placement estimate takes the trunk nets' Steiner length, and the routed trunk nets, on M6
 # and M7 around the straps, come out half as long again, so a trunk driver sized on the placement
 # is over the 50 ps limit at SS once routed. On global routes the estimate came within a few ps
@@ -27,7 +30,7 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 for {set pass 0} {$pass < 5} {incr pass} {
   global_route -start_incremental
-  set resized [size_clock_drivers 45 0 35]
+  set resized [size_clock_drivers 45 0 35 1]
   puts "Clock tree: $resized clock drivers sized up or split on global routes"
   if {$resized == 0} {
     global_route -end_incremental

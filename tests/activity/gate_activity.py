@@ -12,6 +12,10 @@ RESET_EDGES = 2
 GATE_LINE = re.compile(r"^GATE fbc_tb\.dut\.(\S+)\.u_activity (\d+) (\d+) (\d+)$")
 NETLIST_GATE = re.compile(r"^\s*(ICG\w+)\s+(\\\S+|\w+)\s*\(", re.M)
 
+# The layout gives a gate at its largest size that is still over the slew aim a twin on the same
+# enable, named after it, which must gate exactly the RTL gate's cycles
+TWIN = re.compile(r"_twin\d+$")
+
 
 def read_counts(path, suffix):
     counts = {}
@@ -47,7 +51,8 @@ def main():
         for name in names:
             cell = cells.get(name, "-")
             cycles, enabled, edges = gates.get(name, (0, 0, 0))
-            rtl_enabled = reference[name][1] if name in reference else None
+            rtl_name = TWIN.sub("", name)
+            rtl_enabled = reference[rtl_name][1] if rtl_name in reference else None
             duty = enabled / cycles * 100 if cycles else 0.0
             table.write(f"{name:58} {cell:22} {cycles:8d} {enabled:8d} {edges:8d} {duty:7.2f}% "
                         f"{'-' if rtl_enabled is None else rtl_enabled:>8}\n")
@@ -58,7 +63,7 @@ def main():
             if name not in gates:
                 faults.append(f"{name}: {cell} in the netlist but missing from the run")
                 continue
-            if name not in reference:
+            if rtl_name not in reference:
                 faults.append(f"{name}: no clock gate of that name in the RTL")
                 continue
             if edges != enabled:
