@@ -73,6 +73,8 @@ if {$mode eq "shift"} {
     "driven by core_rst_n alone while test_mode bypasses the reset synchronizer, bounded by set_max_delay with no hold check"
   lappend explained {*.u_cell/SE} \
     "a clock gate's test enable, held at 1 for the whole shift, whose check the shift constraints disable"
+  lappend explained {*.u_cell_twin[0-9]*/SE} \
+    "the test enable of a clock gate's twin, held at 1 for the whole shift like the gate's own"
 }
 with_output_to_variable listing {check_setup -unconstrained_endpoints -verbose}
 set unexplained {}
