@@ -9,10 +9,10 @@ link_design fbc
 read_spef $::env(CHECK_SPEF)
 
 set ::clock_tree_built 1
-source $::env(CHECK_CONSTRAINTS)
-set_propagated_clock [all_clocks]
 if {$::env(CHECK_MODE) == "shift"} {
   source [file join [file dirname [info script]] shift_enables.tcl]
-  puts "scan enable held at [hold_scan_enable_at_flops] scan flops"
+  scan_enable_at_flops_in_constraints
 }
+source $::env(CHECK_CONSTRAINTS)
+set_propagated_clock [all_clocks]
 puts [format "resolved: setup %.4f hold %.4f" [sta::worst_slack -max] [sta::worst_slack -min]]

@@ -15,12 +15,12 @@ read_spef $::env(HANDOFF_SPEF)
 
 # Mode constraints, read as sign-off reads them, after the clock tree
 set ::clock_tree_built 1
-source $::env(HANDOFF_CONSTRAINTS)
-set_propagated_clock [all_clocks]
 if {$mode == "shift"} {
   source [file join [file dirname [info script]] shift_enables.tcl]
-  puts "scan enable held at [hold_scan_enable_at_flops] scan flops"
+  scan_enable_at_flops_in_constraints
 }
+source $::env(HANDOFF_CONSTRAINTS)
+set_propagated_clock [all_clocks]
 
 # Slack that the standalone read must find again
 puts [format "resolved: %s %s setup %.4f hold %.4f" $mode $corner [sta::worst_slack -max] [sta::worst_slack -min]]
