@@ -485,18 +485,19 @@ first mend still let the enable lead in silicon (C4).
      - ``test=crossings`` (the locked bench's power-on commit sweep, ten ``apb_clk`` edges in each
        of three release groups) on the RTL and the netlists; ``make check-commit-window``
        (power-on cases) and ``make check-commit-window-bad`` (fails on the RTL before the mend)
-     - open
+     - closed, record_3.0.1 (bench and gate-level runs in both grades, check-commit-window)
    * - C2
      - A commit that completes at the first or second ``apb_clk`` edge after CTRL.commit falls is
        accepted, and its request waits for the core's acknowledge of the set taken before. An
        enable set by the same write, after a clean stop, crosses at once, and a frame can start
        at the set taken before.
      - Medium
-     - The enable crosses from its own register, which follows CTRL.enable but does not rise
-       while an accepted commit is left without its request.
+     - The enable crosses from its own register, which follows CTRL.enable but, while an
+       accepted commit is pending, rises only once the commit's request is up (a cycle after it,
+       C4).
      - ``make check-commit-window`` (commits at the first to fourth edge after CTRL.commit falls);
        ``make check-commit-window-bad`` fails on the RTL with the enable crossing from CTRL.enable
-     - open
+     - closed, record_3.0.1 (check-commit-window and check-commit-window-bad)
    * - C3
      - The interface specification gave the Commit crossing as 1 to 2 core cycles from any
        commit, where a commit in the window of C2 is requested up to two ``apb_clk`` cycles later.
@@ -504,7 +505,7 @@ first mend still let the enable lead in silicon (C4).
      - The interface specification states the window and from which edge the Commit row then
        counts ("Crossing times", "A commit during a frame").
      - Documents only
-     - open
+     - closed, documents
    * - C4
      - With the first mend, the enable and the request of a commit written with it rose at one
        ``apb_clk`` edge and crossed through separate synchronizers. In silicon either can be taken
@@ -517,4 +518,4 @@ first mend still let the enable lead in silicon (C4).
      - ``make check-commit-window``, which wants the offer at least one core edge ahead of the
        enable, or rising with the core's up flag that gates both; ``make check-commit-window-bad``
        fails on the first mend (``same_edge``)
-     - open
+     - closed, record_3.0.1 (check-commit-window and check-commit-window-bad)

@@ -384,15 +384,17 @@ every timer that reads them applies alike, sign-off's included:
   mean arrival is the mean over all sinks;
 - the candidates are the sinks whose arrival lies within 0.5 ps of the least distance from that
   mean, and no further from the mean than 0.9% of the mean arrival unless the nearest sink itself
-  is, and the reference is the candidate whose full pin name sorts first.
+  is, and the reference is the candidate whose full pin name sorts first;
+- each delay is then moved by the reference's distance from the mean, an input delay down and an
+  output delay up by that distance, so the written value is the budget minus or plus a fraction
+  of a picosecond.
 
-The budgets therefore count from within half a picosecond of the mean clock arrival, as the
-interface specification defines them, and sign-off restates each budget against the mean from
-the reference register's own arrival, within 1% of the mean arrival. The 0.9% bound keeps the
-pick inside that tolerance where a clock has few sinks near its mean. On the first 909 ps layout
-``apb_clk``'s 261 sinks left none nearer than 0.99 ps to their mean of 116.8 ps at SS, and the
-0.5 ps window alone named a register 1.46 ps off, which sign-off's constraint check failed for
-every APB port in both modes (runs/speed_grade). The tie-break by name is what makes the pick stable. Within
+The budgets therefore count from the mean clock arrival itself, as the interface specification
+defines them. Sign-off restates each budget against the mean from the reference register's own
+arrival and accepts it within 1% of the mean arrival, which a clock with few sinks near its mean
+can miss without the move. On the first layout of release 3.0.1 ``apb_clk``'s 262 sinks left none
+nearer than 1.54 ps to their mean of 108.5 ps at SS, against a tolerance of 1.08 ps
+(runs/release_3.0.1). The tie-break by name is what makes the pick stable. Within
 a few thousandths of a picosecond of the mean lie several registers whose late arrivals differ by
 more than a picosecond, and a rule that takes the single nearest one, as sign-off's helper does,
 lets those thousandths choose. They did in release 2.0: sign-off reads the layout database, in

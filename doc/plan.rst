@@ -1002,7 +1002,12 @@ Several kinds of load are then placed or sized by hand:
    and is sized up through the kit's gate sizes until the slew at its loads is under 25 ps on the
    placement estimate and 35 ps on global routes. A gate's output net that drives buffers is a
    trunk net on M6 and M7, and its via stacks made one gate 26 ps slower once routed than on the
-   placement estimate, which is why the gates keep a tighter aim than the buffers.
+   placement estimate, which is why the gates keep a tighter aim than the buffers. A gate that
+   is already ``ICGx8DC`` and whose loads are still over the buffers' 45 ps aim on global routes
+   gets a twin, a second gate on the same clock, enable and test enable, which takes the half of
+   its loads furthest along the net. The twin gates exactly the cycles of its gate, and equivalence
+   treats both as the one enable. In release 3.0.1 the packer's constants gate, which drives ten
+   leaf buffers, is the only one (runs/release_3.0.1).
 2. The twelve register-file clock gates (``wclk`` and ``rclk`` of each macro, about 25 fF each).
    They are held off the clock while the tree is built, since the builder would give them a tree
    of their own, clocked well ahead of the flops. Each becomes ``ICGx8DC``, the kit's largest gate,

@@ -511,6 +511,42 @@ something is beside this table.
      - 44,029 placed
      - 6,278 cells, 1,319 macros
 
+   * - `release_3.0.1`_ (power_on_1)
+     - release 3.0's flow with the mended commit handshake
+     - routed through the ECO round (1 trunk piece), whole sign-off of both grades with
+       ``--record`` (sdc fails on the APB ports in both)
+     - +55.5 (909 ps), +146.5 (1,000 ps)
+     - 0
+     - +6.6
+     - none left after detailed routing
+     - no marker in the judged rules
+     - 44,925 placed
+     - 6,298 cells, 1,319 macros
+
+   * - `release_3.0.1`_ (power_on_2)
+     - power_on_1 with the port budgets moved by the reference's distance from the mean
+     - routed through the ECO round (0 trunk pieces), whole sign-off of both grades with
+       ``--record`` (SIGNOFF PASS in both); ``check-clock-slew`` fails (56.8 ps)
+     - +55.9 (909 ps), +146.9 (1,000 ps)
+     - 0
+     - +7.0
+     - none left after detailed routing
+     - no marker in the judged rules
+     - 44,355 placed
+     - 6,272 cells, 1,319 macros
+
+   * - `release_3.0.1`_ (record_3.0.1)
+     - power_on_2 with a twin for the packer's constants gate (power_on_3's layout)
+     - whole sign-off of both grades with ``--record`` (SIGNOFF PASS in both), own checks (all
+       pass), ``check-handoff`` for both grades after the hand-off's shift fix (handoff_3.0.1)
+     - +58.4 (909 ps), +149.4 (1,000 ps)
+     - 0
+     - +8.0
+     - none left after detailed routing
+     - no marker in the judged rules
+     - 44,349 placed
+     - 6,272 cells, 1,319 macros
+
 Records of work that was not a run of the flow: `power_split`_ (where release 1.1's power goes),
 `trunk_pieces`_ (the trunk pieces below M6 and the
 check's tolerances), `handoff_views`_ (the hand-off set and its SDC) and `mutant_equivalence`_
@@ -546,4 +582,5 @@ check's tolerances), `handoff_views`_ (the hand-off set and its SDC) and `mutant
 .. _trunk_release_2.0.1: trunk_release_2.0.1.rst
 .. _release_2.0.1: release_2.0.1.rst
 .. _speed_grade: speed_grade.rst
+.. _release_3.0.1: release_3.0.1.rst
 .. _release_3.0: release_3.0.rst
