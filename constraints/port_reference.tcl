@@ -20,7 +20,10 @@
 # ports in both modes.
 # On the first layout of release 3.0.1 apb_clk's sinks left none within 1.5 ps of the mean, over
 # sign-off's tolerance, so the budgets take the distance into account.
-# Before the clock tree is built the budgets count from the clock's edge, as the helper gives.
+# Before the clock tree is built the budgets count from the clock's edge, as the helper gives, and
+# so they do in a session that keeps its clocks ideal after the tree. Sign-off's early check is
+# one: it judges the delays as written, and on the placed block of release 3.0.1 the moves of
+# 11 and 42 ps from estimated arrivals failed it on every port.
 
 # The window is half a picosecond: far wider than the thousandths by which sessions differ, and
 # narrower than sign-off's tolerance wherever a sink lies near the mean, as on core_clk's tree. It is a
@@ -37,6 +40,9 @@ proc at_reference_register {clock} {
     return [list -clock $clock]
   }
   set_propagated_clock [all_clocks]
+  if {![get_property [get_clocks $clock] is_propagated]} {
+    return [list -clock $clock]
+  }
   set names {}
   set times {}
   foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
