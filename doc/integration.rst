@@ -387,7 +387,9 @@ every timer that reads them applies alike, sign-off's included:
   is, and the reference is the candidate whose full pin name sorts first;
 - each delay is then moved by the reference's distance from the mean, an input delay down and an
   output delay up by that distance, so the written value is the budget minus or plus a fraction
-  of a picosecond.
+  of a picosecond;
+- before the tree, or in a session that keeps its clocks ideal, the budgets are written from the
+  clock's edge.
 
 The budgets therefore count from the mean clock arrival itself, as the interface specification
 defines them. Sign-off restates each budget against the mean from the reference register's own

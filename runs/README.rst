@@ -547,6 +547,19 @@ something is beside this table.
      - 44,349 placed
      - 6,272 cells, 1,319 macros
 
+   * - `release_3.0.1`_ (release_3.0.1)
+     - record_3.0.1's flow at commit ad7c7d9; fresh clone beside the project's checkout, empty
+       build folder, ``make release``
+     - whole sign-off of both grades under the release bars with the lock check (SIGNOFF PASS in
+       both), own checks, ``check-handoff`` for both grades (all pass)
+     - +58.4 (909 ps), +149.4 (1,000 ps)
+     - 0
+     - +8.0
+     - none left after detailed routing
+     - no marker in the judged rules
+     - 44,349 placed
+     - 6,272 cells, 1,319 macros
+
 Records of work that was not a run of the flow: `power_split`_ (where release 1.1's power goes),
 `trunk_pieces`_ (the trunk pieces below M6 and the
 check's tolerances), `handoff_views`_ (the hand-off set and its SDC) and `mutant_equivalence`_

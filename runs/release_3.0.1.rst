@@ -142,6 +142,20 @@ The own checks on it (excerpt)::
   check-commit-window: PASS
   check-commit-window-bad: PASS, the bench fails on every patched copy
 
+CI on the record commit (``.ci/run`` with an empty HOME in a clean clone) passed 9 of 10 steps:
+its early sign-off of both grades failed every port in ``sdc``. Sign-off's early check keeps the
+clocks ideal after the tree and judges the delays as written, while the move to the mean had
+taken the estimated arrivals on the placed block, 11 ps from the mean for ``core_clk`` and 42 ps
+for ``apb_clk``::
+
+  fail input_delay/func: apb_paddr[0], apb_paddr[10], apb_paddr[11] and 45 more: [0.04163, 4.042] ns as written at SS (min at most 0, max at least 4)
+
+A session whose clocks stay ideal now gets the budgets from the clock's edge, as before the tree
+(ad7c7d9). The early check then passed on the same placed design (23 of 23 ``sdc`` items), and a
+routed session still gave the same reference and move. The release build below rebuilt the
+layout from that commit, and its routed DEF is byte for byte record_3.0.1's (sha256
+b9a4e3750df8ecd6...). CI at that commit passed 10 of 10 steps (462 s in the steps).
+
 In handoff_3.0.1 the shift SS read-back of the 1.0 GHz file gave::
 
   handoff-check: ok   setup slack 305.89 ps, expected 305.89 ps within 1 ps
@@ -224,6 +238,41 @@ layouts of this release (``check-clock-slew`` on record_3.0.1 and power_on_2), s
 applied to the propagated tree would have failed pins. ``check-clock-slew`` was not run on
 power_on_1 itself.
 
+Release build
+-------------
+
+The tree at commit ad7c7d9 was cloned beside the project's checkout, its build folder a link to an
+empty folder, and ``make release`` was run there (SIGNOFF_JOBS 8, the flow at four threads). It
+synthesized the RTL at 909 ps, built the layout through its ECO round, the views, the hand-off set
+for both grades and the layout picture, ran the whole sign-off of ``signoff/fbc.toml`` and then of
+``signoff/fbc_1100.toml`` under the release bars, then every own check and ``check-handoff`` in
+its eight pairs. It took about 46 minutes and ended with no error (run release_3.0.1). The ECO
+round logged the same last line as the trial::
+
+  ECO: setup 50.5 ps, hold 6.0 ps, 0 slew and load violations, 0 router violations, 0 trunk pieces at the end
+
+The routed DEF is byte for byte record_3.0.1's (sha256 b9a4e3750df8ecd6...), and the layout
+picture came out equal to the committed one. Both configurations gave SIGNOFF PASS under the
+release bars, the lock check among them::
+
+  signoff 1.6d: fbc (block, asap7)
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  slack        42 of 42 items passed, 421 s
+  PASS  sdc          23 of 23 items passed, 764 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS fbc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  signoff 1.6d: fbc_1100 (block, asap7)
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  slack        42 of 42 items passed, 449 s
+  PASS  sdc          23 of 23 items passed, 782 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS fbc_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every own check passed as in record_3.0.1 (``check-clock-slew: PASS, 0 of 7995 clock network pins
+over 50 ps at SS, worst u_index.u_write_gate.u_cell/GCLK 45.8 ps``, ``check-commit-window: PASS``),
+and ``check-handoff`` passed in all eight pairs with the record's figures to 0.01 ps (58.39 ps
+setup in 1.1 GHz func SS, 149.39 ps in 1.0 GHz func SS, 17.23 ps hold at SS).
+
 Not run
 -------
 
@@ -232,5 +281,9 @@ Not run
 - ``check-commit-window`` runs the register slave alone in RTL simulation with a core that takes
   every offer at once. Its one-edge margin stands in for the synchronizers' uncertainty; no
   gate-level or timing simulation of the crossing was run.
-- ``make mutant-proofs-apb`` was not run, since ``access_clear`` is no longer drawn.
+- ``make mutant-proofs-apb`` was not run, since ``access_clear`` is no longer drawn. The mutant
+  proof of ``idle_busy`` is not part of ``make release``; it ran at commit 9d8edb2, whose RTL is
+  the release's.
+- The exit status of ``make release`` was not captured, since it ran in the background; its log
+  holds no make error and both verdicts and every check passed.
 - Sign-off's DRC ran on 36 of the die's 150 windows, as in every release.
