@@ -37,7 +37,9 @@ ports have 40% of the 10 ns shift period.
      - 1
      - async
      -
-     - Core reset, active low, asserts asynchronously, released through a synchronizer
+     - Core reset, active low, asserts asynchronously, released through a synchronizer. It must
+       stay low for at least five ``apb_clk`` cycles (50 ns at 100 MHz), so that the APB side sees
+       every core reset.
    * - ``apb_clk``
      - in
      - 1
@@ -338,7 +340,9 @@ palettes are the same for a given pixel stream whatever its timing.
 Sustained, the port takes one block per 16 cycles while the output compresses and one block per
 17 cycles for incompressible blocks. Each frame end adds a stall of the pipeline drain, any wait
 for the frame's palette record to be taken, and at most ``2*PALETTE_ENTRIES + 16`` cycles of
-ranking (64 at 24 entries).
+ranking (64 at 24 entries). Once the frame's palette record has been taken, the stall, drain
+included, ends at most ``2*PALETTE_ENTRIES + 16`` cycles after the frame's last sub-block is
+accepted (64 at 24 entries).
 
 Write master
 ============
@@ -361,8 +365,9 @@ All writes have ID 0, 16-byte beats and INCR bursts. For each frame the master i
 W beats follow the order of the AW requests, and WLAST marks the last beat of each burst. The
 master does not wait for AWREADY before raising WVALID, and W beats can lead their address by up to
 the master's buffering. The fabric may hold WREADY low until it has the address. The master
-streams W beats with no gap between bursts while ``m_axi_wready`` is high, and it issues writes
-without waiting for their responses.
+streams W beats with no gap between bursts while ``m_axi_wready`` is high, and it issues up to 255
+writes without waiting for their responses. At 16 cycles a block of two writes, the rate holds
+while responses come within about 2,000 ``core_clk`` cycles.
 
 The address and data outputs hold steady while their valid is high and the beat has not been
 taken. While ``m_axi_wvalid`` is low, ``m_axi_wdata`` carries no meaning and changes from cycle to
@@ -433,8 +438,9 @@ The slave follows APB3 on ``apb_clk``. Registers are 32 bits wide at the word ad
 map, decoded on all 12 address bits, so an address with ``apb_paddr[1:0]`` not zero is unmapped. A
 write always writes all 32 bits.
 
-APB-side registers (CTRL, the six base registers and PARAMS) complete in the first cycle of the
-access phase, with no wait state. Core-side registers (STATUS, ERROR, ERROR_COUNT, BLOCK_COUNT and
+APB-side registers (CTRL, the six base registers, PARAMS and CODING) and unmapped addresses
+complete in the first cycle of the access phase, with no wait state, also while the core is in
+reset. Core-side registers (STATUS, ERROR, ERROR_COUNT, BLOCK_COUNT and
 FRAME_COUNT) cross into the core domain by a request and acknowledge handshake. The core samples
 the register at the third ``core_clk`` edge after the first edge of the access phase, and a read
 returns the value that the register held in the cycle before that edge. The answer crosses back,
@@ -562,20 +568,23 @@ STATUS (0x004)
    * - [1]
      - commit
      - RO
-     - Same as CTRL.commit
+     - Same as CTRL.commit, taken at the ``apb_clk`` edge that completes the read
    * - [2]
      - generation
      - RO
-     - Generation of the latest frame start. Reset 0.
+     - Generation of the latest frame start. It changes at the edge that accepts the frame's
+       first beat. Reset 0.
    * - [3]
      - axi_error
      - RO
-     - An error response was received. Sticky, cleared through ERROR. Reset 0.
+     - An error response was received. Set at the ``core_clk`` edge after the one that takes the
+       response. Sticky, cleared through ERROR. Reset 0.
    * - [4]
      - tlast_error
      - RO
-     - ``s_axis_tlast`` was not high exactly on sub-block 15 of some block. Sticky, cleared
-       through ERROR. Reset 0.
+     - ``s_axis_tlast`` was not high exactly on sub-block 15 of some block. Set at the
+       ``core_clk`` edge after the one that takes the sub-block. Sticky, cleared through ERROR.
+       Reset 0.
    * - [5]
      - in_reset
      - RO
@@ -632,7 +641,8 @@ ERROR_COUNT (0x00C)
    * - [15:0]
      - count
      - RO
-     - Error responses since the core reset, saturating at 0xFFFF. Reset 0.
+     - Error responses since the core reset, each counted at the ``core_clk`` edge after the one
+       that takes the response, saturating at 0xFFFF. Reset 0.
 
 DATA_BASE_LO (0x010) and DATA_BASE_HI (0x014)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -722,8 +732,8 @@ BLOCK_COUNT (0x028)
    * - [31:0]
      - blocks
      - RO
-     - Blocks accepted since the core reset, counted when their sub-block 0 is accepted.
-       Wraps. Reset 0.
+     - Blocks accepted since the core reset, counted at the ``core_clk`` edge after the one that
+       accepts their sub-block 0. Wraps. Reset 0.
 
 FRAME_COUNT (0x02C)
 ~~~~~~~~~~~~~~~~~~~
@@ -739,7 +749,8 @@ FRAME_COUNT (0x02C)
    * - [31:0]
      - frames
      - RO
-     - Frames started since the core reset. Wraps. Reset 0.
+     - Frames started since the core reset, counted at the ``core_clk`` edge after the one that
+       accepts the frame's first beat. Wraps. Reset 0.
 
 PARAMS (0x030)
 ~~~~~~~~~~~~~~
@@ -806,15 +817,18 @@ the block is written raw.
 Resets at the ports
 ===================
 
-A core reset pulls ``s_axis_tready``, ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_bready`` low
+``core_rst_n`` must stay low for at least five ``apb_clk`` cycles (50 ns at 100 MHz), so that the
+APB side sees every core reset. A core reset pulls ``s_axis_tready``, ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_bready`` low
 as soon as ``core_rst_n`` falls, with or without a running clock, so no stream beat, address, data
 or response is transferred while the core is in reset. The gate has a reset synchronizer of its own,
 which asserts asynchronously like the core's and releases within a cycle of it. The other AXI
 outputs have no meaning while their valid is low. The read-return pipe goes on unchanged. The APB
 registers keep their values, and core-side accesses end with an error response.
 
-An APB reset pulls ``apb_pready`` low as soon as ``apb_rst_n`` falls. An access then waits until
-the reset has ended. The core goes on with the block it is taking and stops at the next block
+An APB reset pulls ``apb_pready`` low as soon as ``apb_rst_n`` falls. The bridge, which shares
+``apb_rst_n``, abandons its access. A held APB-side access completes at the first ``apb_clk`` edge
+at which an access can complete, with the reset values, and a held core-side access starts a
+fresh handshake at that edge. The core goes on with the block it is taking and stops at the next block
 boundary, because enable falls.
 
 After either reset ends, the port behind it comes back in a defined way.
@@ -865,6 +879,12 @@ phase is the first ``apb_clk`` edge at which ``apb_psel`` and ``apb_penable`` ar
      - 1 core
      - 2 core
      - 1 to 2 ns
+   * - Commit taken
+     - ``core_clk`` edge at which a frame's first beat takes the committed set
+     - First ``apb_clk`` edge at which CTRL.commit reads 0 and a commit is accepted
+     - 3 APB + 1 core
+     - 4 APB + 1 core
+     - 31 to 41 ns
    * - Core-side access sampled
      - First edge of the access phase
      - ``core_clk`` edge at which the core samples the register
@@ -918,9 +938,11 @@ phase is the first ``apb_clk`` edge at which ``apb_psel`` and ``apb_penable`` ar
 "Core" and "APB" are cycles of ``core_clk`` and ``apb_clk``. The values in parentheses hold when no
 commit has been accepted since the last APB reset, since the APB side then offers no set and tells
 the core one ``apb_clk`` cycle earlier that it has seen the reset end. The two rows that start at
-the reset end, and the completion of a core-side access, hold while three ``core_clk`` cycles are
-shorter than one ``apb_clk`` cycle, as at the functional periods. With a slower ``core_clk`` an
-access completes at the fourth ``apb_clk`` edge after the core samples the register.
+the reset end, and both rows of a core-side access, hold while three ``core_clk`` cycles are
+shorter than one ``apb_clk`` cycle, as at the functional periods. With a slower ``core_clk`` a
+core-side access that starts soon after another first waits for that access's handshake to end,
+so the core can sample it later than the row gives. The access completes at the fourth
+``apb_clk`` edge after the core samples the register.
 
 A CTRL write that sets enable while it was clear, and makes a commit that is accepted, sends the
 enable one ``apb_clk`` cycle after the commit's request, because the two cross through separate
