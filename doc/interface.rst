@@ -883,8 +883,8 @@ phase is the first ``apb_clk`` edge at which ``apb_psel`` and ``apb_penable`` ar
      - ``core_clk`` edge at which a frame's first beat takes the committed set
      - First ``apb_clk`` edge at which CTRL.commit reads 0 and a commit is accepted
      - 3 APB + 1 core
-     - 4 APB + 1 core
-     - 31 to 41 ns
+     - 4 APB + 1 core (5 APB + 1 core for the first frame after a core reset)
+     - 31 to 41 ns (51 ns)
    * - Core-side access sampled
      - First edge of the access phase
      - ``core_clk`` edge at which the core samples the register
@@ -935,21 +935,23 @@ phase is the first ``apb_clk`` edge at which ``apb_psel`` and ``apb_penable`` ar
      - 3 APB
      - 20 to 30 ns
 
-"Core" and "APB" are cycles of ``core_clk`` and ``apb_clk``. The values in parentheses hold when no
-commit has been accepted since the last APB reset, since the APB side then offers no set and tells
-the core one ``apb_clk`` cycle earlier that it has seen the reset end. The two rows that start at
-the reset end, and both rows of a core-side access, hold while three ``core_clk`` cycles are
-shorter than one ``apb_clk`` cycle, as at the functional periods. With a slower ``core_clk`` a
-core-side access that starts soon after another first waits for that access's handshake to end,
-so the core can sample it later than the row gives. The access completes at the fourth
-``apb_clk`` edge after the core samples the register.
+"Core" and "APB" are cycles of ``core_clk`` and ``apb_clk``. In the Commit taken row the value in
+parentheses holds for the first frame after a core reset. In the Core up seen and Stream port up
+rows the values in parentheses hold when no commit has been accepted since the last APB reset,
+since the APB side then offers no set and tells the core one ``apb_clk`` cycle earlier that it has
+seen the reset end. The two rows that start at the reset end, and both rows of a core-side access,
+hold while three ``core_clk`` cycles are shorter than one ``apb_clk`` cycle, as at the functional
+periods. With a slower ``core_clk`` a core-side access that starts soon after another first waits
+for that access's handshake to end, so the core can sample it later than the row gives. The access
+completes at the fourth ``apb_clk`` edge after the core samples the register.
 
-A CTRL write that sets enable while it was clear, and makes a commit that is accepted, sends the
-enable one ``apb_clk`` cycle after the commit's request, because the two cross through separate
-synchronizers and the enable must not reach the input first. ``s_axis_tready`` then follows
-1 APB + 2 to 3 core after the edge at which the request rises (12 to 13 ns after the write at the
-functional periods). A commit that completes at the first or second ``apb_clk`` edge after the
-one at which CTRL.commit falls is accepted, but its request waits until the APB side sees the
+A CTRL write that sets enable while it was clear, while an accepted commit is pending (including
+one that the write makes), sends the enable one ``apb_clk`` cycle after that commit's request
+rises, or at once if the request rose before the write's edge, because the two cross through
+separate synchronizers and the enable must not reach the input first. ``s_axis_tready`` then
+follows 1 APB + 2 to 3 core after the edge at which the request rises (12 to 13 ns after the write
+at the functional periods). A commit that completes at the first or second ``apb_clk`` edge after
+the one at which CTRL.commit falls is accepted, but its request waits until the APB side sees the
 core's acknowledge of the set taken before fall, which is at the third edge at the functional
 periods. The Commit row then counts from that edge.
 
